@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------------------
+# Makefile : build, test and sign-off of Cataract-ARB
+# ------------------------------------------------------------------------------
+
+SHELL      := /bin/bash
+BUILD      := build
+THREADS    ?= 4
+
+.PHONY: all test model signoff clean-ci
+
+all: feed-place top-floorplan
+
+# Flow stages of each level
+-include flow/arb_feed.mk
+-include flow/arb_top.mk
+
+# Tests run by CI
+test:
+	bash scripts/run_tests.sh
+
+# Protocol models, outside CI
+model:
+	bash model/run_models.sh $(BUILD)/model

@@ -1,0 +1,81 @@
+{
+  "top": "arb_feed",
+  "files": [
+    "rtl/common/sram_256x128.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/sram_256x32.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/common/clock_divider.sv",
+    "rtl/feed/desc_queue.sv",
+    "rtl/feed/seq_arbiter.sv",
+    "rtl/feed/line_parser.sv",
+    "rtl/feed/msg_buffer.sv",
+    "rtl/feed/egress_packer.sv",
+    "rtl/feed/feed_regs.sv",
+    "rtl/feed/feed_clock.sv",
+    "rtl/feed/arb_feed.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "arb_top_tb",
+    "files": [
+      "rtl/top/line_station.sv",
+      "rtl/top/link_station.sv",
+      "rtl/top/stage_fifo.sv",
+      "rtl/top/host_merge.sv",
+      "rtl/top/gap_log.sv",
+      "rtl/top/axil_slave.sv",
+      "rtl/top/reg_hub.sv",
+      "rtl/top/ts_station.sv",
+      "rtl/top/clock_reset.sv",
+      "rtl/top/arb_top.sv",
+      "tb/arb_ref_model.sv",
+      "tb/arb_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_feed0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/arb_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/arb_feed/config.mk",
+    "sdc": [
+      "constraints/arb_feed.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_msgs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Cataract-ARB statement of work",
+      "Cataract-ARB implementation plan",
+      "Divide-and-conquer FPGA compilation with partial reconfiguration and a packet-switched overlay (Section III)"
+    ]
+  }
+}

@@ -1,0 +1,383 @@
+===============================================================================
+Cataract-ARB design plan
+===============================================================================
+
+Cataract-ARB is the message-level A/B line arbiter of a feed-handler NIC. It
+receives four exchange feeds, each on two lines that carry the same messages
+batched differently, emits every message of each feed exactly once and in
+sequence order, and merges the four feeds into one 512-bit AXI4-Stream to the
+host DMA. It is built in ASAP7 at 1.0 GHz as two levels: the feed partition
+``arb_feed``, hardened once and placed four times, and the top level
+``arb_top``. The ports, formats and registers are given in the Cataract-ARB
+interface specification. This document gives the structure, the floorplan,
+the clocking and the derivation of the main sizes and margins.
+
+
+1. Targets
+===============================================================================
+
+The targets of the statement of work are listed below. The slow corner is SS,
+0.63 V, 100 C with on-chip variation, and hold is also met at FF.
+
+================================  ============================================
+Target                            Value
+================================  ============================================
+core clock ``clk``                1.000 ns
+AXI4-Lite clock ``axil_clk``      2.000 ns, ``clk`` divided by 2
+scan shift clock                  10.000 ns
+clock uncertainty                 30 ps setup, 8 ps hold
+line input delay                  400 ps
+timestamp input delay             450 ps
+host stream input/output delay    550 ps
+AXI4-Lite input/output delay      1.0 ns, against ``axil_clk_out`` at the pin
+clock skew across the hierarchy   100 ps
+clock insertion delay             600 ps, 710 ps through the divider
+flops behind clock gates          at least 90%
+idle standard-cell power          at most 15% of full load
+SLVT cells                        at most 28% of the cells of each level
+static IR drop                    3% per rail (2.5% top, 0.5% partition)
+latency                           22 cycles, last line word to first host word
+throughput                        one message resolved per cycle per feed
+================================  ============================================
+
+
+2. Structure
+===============================================================================
+
+2.1 Feed partition
+-------------------------------------------------------------------------------
+
+A partition serves one feed. Its units are listed below.
+
+====================  =========================================================
+Unit                  Function
+====================  =========================================================
+``line_parser`` x2    splits packets into messages, realigns each payload to a
+                      16-byte word, computes sequence and unit, drops
+                      malformed packets
+``msg_buffer`` x2     two 256 x 128 SRAM banks interleaved by word address, a
+                      circle of 512 words
+``desc_queue`` x2     256 x 64 SRAM FIFO of descriptors with a two-entry head
+                      stage and a bypass
+``seq_arbiter``       expected sequences, compare and select of both heads,
+                      search beyond the heads, gap timers
+``egress_packer``     record header and payload, packed in 32-bit slots
+``feed_regs``         configuration and counters on the ``cfg_`` port
+``feed_clock``        root clock gate and its wake logic
+====================  =========================================================
+
+2.2 Top level
+-------------------------------------------------------------------------------
+
+The top's own units are listed below.
+
+====================  =========================================================
+Unit                  Function
+====================  =========================================================
+``line_station``      two register stages for every line, and ``wake``
+``link_station``      two-entry valid/ready relay stations on egress links
+``stage_fifo`` x4     256 x 128 SRAM staging FIFO with a register bypass
+``host_merge``        512-bit host stream, lane k for feed k
+``gap_log``           gap events into a 256 x 32 SRAM ring
+``axil_slave``        AXI4-Lite slave on ``axil_clk``
+``reg_hub``           core-domain register bus with pipeline stations
+``ts_station``        timestamp registers with equal delay to every partition
+``clock_reset``       clock divider, reset synchronizers
+====================  =========================================================
+
+The egress links follow the divide-and-conquer method of building identical
+regions once and joining them with latency-insensitive valid/ready links
+(Divide-and-conquer FPGA compilation with partial reconfiguration, Section
+III). Relay stations can then be added where a wire needs them without
+changing either end.
+
+2.3 Memories
+-------------------------------------------------------------------------------
+
+All 29 macros are kit fakerams behind the wrappers ``sram_256x128``,
+``sram_256x64`` and ``sram_256x32``. They are single-port, give read data in
+the cycle after the access, and have a typical timing view only, so they are
+timed with a 10% derate. The macros are listed below.
+
+====================  ==================  =======  =====  =====  ==============
+Memory                Macro               Per      Top    Total  Size (um)
+                                          feed
+====================  ==================  =======  =====  =====  ==============
+line buffer bank      fakeram_256x128     4        0      16     16.72 x 84.0
+descriptor queue      fakeram_256x64      2        0      8      16.72 x 42.0
+staging FIFO          fakeram_256x128     0        4      4      16.72 x 84.0
+gap log               fakeram7_256x32     0        1      1      8.36 x 42.0
+====================  ==================  =======  =====  =====  ==============
+
+
+3. Throughput
+===============================================================================
+
+3.1 Line and egress rates
+-------------------------------------------------------------------------------
+
+A packet of the largest accepted size (1,472 bytes) holds a 20-byte header
+and N = floor(1,452 / B) blocks of B bytes. It takes ceil((20 + N B) / 8)
+beats. A record costs its 16-byte header plus the payload, rounded up to 4
+bytes, and a payload takes ceil((B - 2) / 16) buffer words. The rates that
+follow for several block sizes are listed below (per line, in messages or
+words per cycle; the feed offers twice the line rate to the arbiter).
+
+=======  ======  ======  =========  ==========  ==========  ===============
+Block    Blocks  Beats   Line rate  Words per   Egress      Buffer writes
+(bytes)  N                          record      words/cyc   words/cyc
+=======  ======  ======  =========  ==========  ==========  ===============
+16       90      183     0.492      2.00        0.984       0.492
+17       85      184     0.462      2.00        0.924       0.462
+19       76      183     0.415      2.25        0.934       0.831
+24       60      183     0.328      2.50        0.820       0.656
+32       45      183     0.246      3.00        0.738       0.492
+35       41      182     0.225      3.25        0.732       0.676
+64       22      179     0.123      5.00        0.615       0.492
+256      5       163     0.031      17.00       0.521       0.491
+1,452    1       184     0.005      91.75       0.499       0.495
+=======  ======  ======  =========  ==========  ==========  ===============
+
+For every block of 16 bytes or more, egress needs at most one word per cycle
+(0.984 at 16-byte blocks), and a line writes at most 0.84 words per cycle
+into its buffer. The two banks of a buffer therefore carry at most 1.84 of
+their 2 accesses per cycle.
+
+3.2 Arbiter
+-------------------------------------------------------------------------------
+
+Both lines full of 16-byte blocks offer 0.984 messages per cycle to the
+arbiter, of which half are unique. The arbiter resolves one head per cycle,
+so it keeps up with a margin of 1.6%. The workload run shows this, and the
+drain run, which fills both queues behind a held gap, shows the full rate of
+one resolution per cycle.
+
+
+4. Tolerances
+===============================================================================
+
+4.1 Line skew
+-------------------------------------------------------------------------------
+
+When the leading line loses a message, it stores its later messages until
+the lagging line delivers the missing one. The tolerance is set by whichever
+store fills first: 256 descriptors, or 512 buffer words with each payload
+rounded up to whole words. It is given below as a function of block size, in
+cycles at full line rate.
+
+==================  ===========  ==============  ==============
+Block (bytes)       Words per    Messages held   Skew tolerance
+                    payload                      (cycles)
+==================  ===========  ==============  ==============
+16                  1            256             521
+19                  2            256             616
+32                  2            256             1,041
+34                  2            256             1,103
+35                  3            170             755
+64                  4            128             1,041
+256                 16           32              1,043
+1,452               91           5               920
+==================  ===========  ==============  ==============
+
+The worst case is the 16-byte block, at 521 cycles (about 0.5 us). The gap
+timeout must exceed the skew, so its reset value is 4,096 cycles.
+
+4.2 Host stalls
+-------------------------------------------------------------------------------
+
+A staging FIFO cannot write and read its single-port SRAM in one cycle at
+full rate. Words pass its bypass while the host is ready, and go to the SRAM
+while the host stalls. Once the SRAM holds words, the FIFO refuses input and
+drains the SRAM at one word per cycle, and only then returns to the bypass.
+Every word that arrived during a stall of T cycles is therefore backed up
+into the partition, whose queues absorb it at 0.49 descriptors per cycle and
+line. At full load the tolerance is set by the 256-entry queues, about 520
+cycles of stall. After a stall, the backlog drains at the difference between
+the egress rate (0.50 records per cycle at 16-byte blocks) and the input rate
+(0.492), so a backlog of n records clears in about 120 n cycles. At full load
+the host must therefore be ready at least 98.4% of the time on average.
+Below half load the SRAM adds up to 256 words of tolerance.
+
+
+5. Latency
+===============================================================================
+
+The latency from the last line word of an in-order message at the pins to
+the first word of its record on the host stream is at most 22 cycles without
+contention. The first word is the header, which needs no buffer read. Every
+feed has the same stages, which are listed below.
+
+===================================================  ======
+Stage                                                Cycles
+===================================================  ======
+top line stations, at the west pins and at the       2
+partition
+partition input register                             1
+parser (length, realignment, word and descriptor)    3
+descriptor queue bypass into the head register       1
+arbiter compare and select                           1
+egress header and partition output register          2
+relay station beside the partition                   1
+relay station in the spine                           1
+staging FIFO bypass                                  1
+host merge output register                           1
+total                                                14
+===================================================  ======
+
+The budget leaves 8 cycles for later pipeline stations.
+
+
+6. Clocks
+===============================================================================
+
+6.1 Distribution
+-------------------------------------------------------------------------------
+
+``clk`` enters at the south edge below the vertical channel. Its root drives
+an H-shaped trunk in the spine to the four partition clock pins, which lie at
+the middle of each partition's spine-facing edge, so all four are
+equidistant. Inside a partition the clock passes one root clock gate and then
+a balanced tree, with the SRAM clock pins on the register tree. The divider
+sits beside the root and drives ``axil_clk`` to the AXI4-Lite slave and
+``axil_clk_out``.
+
+6.2 Insertion and skew budget
+-------------------------------------------------------------------------------
+
+The insertion delay from ``clk`` to any flop is at most 600 ps, and 710 ps
+through the divider. It is shared as below.
+
+=====================================  ============
+Segment                                Budget (ps)
+=====================================  ============
+top trunk, pin to partition clock pin  250
+partition root gate and tree           300
+margin                                 50
+divider and ``axil_clk`` tree          110 more
+=====================================  ============
+
+The skew across the hierarchy must stay within 100 ps. The top's trunk is
+balanced against the partitions' internal latency as given by their timing
+views, so that top flops beside a partition are clocked at the partition's
+mean register arrival.
+
+6.3 Clock gating and idle power
+-------------------------------------------------------------------------------
+
+Clock gates are inferred by synthesis on every enabled register, using the
+kit's ICG cell with its test enable on ``scan_en``. A partition's root gate
+opens when ``wake`` rises, two cycles ahead of the first beat or register
+access, and stays open while any message, descriptor, record, register access
+or gap event is in flight, and while its reset is asserted and one cycle
+after. The registers that decide this run on the ungated clock. A gap event
+keeps the gate open until the partition has registered its acceptance and
+withdrawn the request, so a stopped partition never holds a stale request
+(the second review of the plan, case 4).
+
+
+7. Resets
+===============================================================================
+
+Each clock domain has its own reset, and a reset of one domain alone does as
+follows.
+
+* A core reset (``rst_n``) is synchronized on ``clk`` and delivered to every
+  partition as a registered synchronous reset. It also clears the divider
+  while ``scan_en`` is low, so ``axil_clk`` and ``axil_clk_out`` stop, and
+  resets the AXI4-Lite slave. The line stations discard input and
+  ``host_tvalid`` stays low. Each partition's root gate is held open during
+  the reset and one cycle after, so every gated flop is reset.
+* An AXI4-Lite reset (``axil_rst_n``) is synchronized on ``clk``, combined
+  with the core reset and stretched to 8 cycles, so that the slave sees at
+  least four ``axil_clk`` edges while its reset is asserted, even if the
+  divided clock restarts late. Only the slave is reset, and the core goes on
+  arbitrating. After the reset the slave keeps its address readies low until
+  the register bus has no access in flight, so a late response is never
+  returned to a new access.
+
+No port accepts a transfer while the logic behind it is in reset. The slave's
+ready outputs are forced low while its reset is asserted. An access that was
+accepted and not answered when a core reset arrived is answered with SLVERR
+once the reset ends (the second review of the plan, case 3).
+
+
+8. Floorplan
+===============================================================================
+
+8.1 Top level
+-------------------------------------------------------------------------------
+
+The die is near-square. The partitions stand in two columns and two rows,
+north at R0 and south at MX, so that every partition's pins face the spine.
+The regions are listed below.
+
+==============  ===============================================================
+Region          Content
+==============  ===============================================================
+north row       ``u_feed0`` (west), ``u_feed1`` (east), orientation R0
+south row       ``u_feed2`` (west), ``u_feed3`` (east), orientation MX
+spine           second line stations, relay stations, ``reg_hub``,
+                ``ts_station``, ``gap_log`` and its SRAM, ``axil_slave``,
+                clock root and divider
+east strip      the four staging FIFO SRAMs, ``host_merge`` and the host pins
+west edge       line pins at the height of the spine, first line stations
+south edge      ``axil_*``, ``ts_value``, ``clk``, resets and scan, below the
+                vertical channel
+==============  ===============================================================
+
+The columns are separated by a plain channel of at most 10 um. The top routes
+to M7, which is vertical, so no net crosses a partition east to west, and
+every net between partitions and the edges runs in the spine.
+
+8.2 Partition
+-------------------------------------------------------------------------------
+
+The partition is a rectangle at 54% starting utilization (cells and macros
+over the core). Its six SRAMs stand in one row along the north edge, away
+from the pins: line A's two banks and its queue in the west half, line B's in
+the east half. Each pair's pins face a shared logic channel. The logic band
+between the SRAM row and the south edge holds the parsers at the west, the
+arbiter in the middle and egress at the east, in the order of the data flow.
+
+All signal pins lie on the south edge: the line pins at the west end, the
+egress pins at the east end, and the clock, ``ts_``, ``cfg_``, ``gap_``,
+``wake`` and scan pins in the middle. One pin order therefore serves all four
+placements. The partition's pins are counted below.
+
+================  ======
+Group             Pins
+================  ======
+lines A and B     148
+egress            130
+timestamp         48
+register port     78
+gap events        64
+wake, clock,      20
+reset, scan
+total             488
+================  ======
+
+
+9. Power grid and IR drop
+===============================================================================
+
+The static drop limit of 3% per rail is shared as 2.5% at the top (bumps to
+partition pins and top cells) and 0.5% inside a partition, because the drops
+of the two levels add. The partition has its grid on M1, M2, M5 and M6, with
+M5 straps crossing the SRAMs' M4 supply pins and supply pins on M6. The top
+adds M8 and M9 straps, fed from points along the straps under each bump pad
+at a pitch of 40 um or less. The SRAM power for IR analysis is 4.0 mW per
+256 x 128, 2.5 mW per 256 x 64 and 1.5 mW per 256 x 32.
+
+
+10. Scan
+===============================================================================
+
+Scan is full and mux-based, with the kit's SDFH flops swapped in after
+synthesis by the project's own database script, because the kit's scan flop
+has only QN and no asynchronous reset. The partition declares ``scan_en``,
+``scan_in[7:0]`` and ``scan_out[7:0]`` in its RTL with the outputs tied low,
+so that its LEF and RTL agree. At the top, chain k runs through the top's own
+``clk`` flops and then through chain k of ``u_feed0`` to ``u_feed3``. The
+``axil_clk`` flops form chain 8. The divider flop is left out, and its clear
+is blocked while ``scan_en`` is high.

@@ -1,0 +1,25 @@
+// -----------------------------------------------------------------------------
+// sram_256x64.sv : single-port 256 x 64 SRAM wrapper
+// -----------------------------------------------------------------------------
+
+// Read data appears in the cycle after the access and is unknown after a
+// cycle without enable, so the user must capture it at once.
+module sram_256x64 (
+  input  logic          clk,
+  input  logic          enable,
+  input  logic          write,
+  input  logic [7:0]    addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
