@@ -265,10 +265,13 @@ are resolved.
 A line's queue can hold a unit's expected message behind a head of another
 unit, and the two lines can block each other so. A unit is waiting when a
 message of that unit is queued on either line with verdict ahead and no
-queued message of that unit matches at a head. While no head can be
-resolved, the arbiter searches each queue beyond its head, one entry per
-cycle and queue, from the entry after the head to the newest entry. A pass
-ends when it reaches the newest entry. A found entry (the expected sequence
+queued message of that unit matches at a head. A unit also counts as
+waiting once a search has seen an ahead entry of it since E[u] last
+changed. While no head can be resolved, the arbiter searches each queue, one
+entry per cycle and queue, from the head to the newest entry present when
+the pass starts. Entries pushed during a pass are covered by the next pass,
+and passes repeat while a unit waits and no head can be resolved. A queue
+write takes the SRAM port first. A found entry (the expected sequence
 of its unit) is emitted out of arrival order, in a cycle in which no head is
 resolved, and is marked in that line's consumed bitmap. The head skips it
 later. During a pass the arbiter also records, for each unit, the queued
@@ -279,21 +282,27 @@ message with the smallest verdict-ahead distance d.
 
 Each unit has a gap timer. It counts while the unit is waiting and is
 cleared when E[u] changes or the unit stops waiting. When the timer has
-reached the timeout (``GAP_TIMEOUT``) and a complete search pass of both
-queues has since ended without finding E[u], a gap is declared:
+reached the timeout (``GAP_TIMEOUT``) and a search pass of both queues that
+started after that has ended without finding E[u], a gap is declared:
 
 * a gap event {unit, E[u] bits 47:0, count} is offered on the ``gap_`` port,
   where count is the number of skipped sequences, saturating at 2047;
 * E[u] moves to the smallest queued sequence of unit u that is ahead,
-  over both queues (case 2 of the second review);
+  over both queues (design review table, row R2);
 * ``GAPS`` and ``GAP_MESSAGES`` of the unit count the event and the skipped
   messages.
 
-A gap is therefore declared only for messages in neither queue. Only one gap
-event is held at a time. A further expiry waits until the event is accepted.
-The effective timeout is the larger of ``GAP_TIMEOUT`` and 1,024 cycles,
-which exceeds a full search pass of both queues (at most 2 x 256 cycles with
-writes taking the queue's port first).
+A gap is therefore declared only for messages in neither queue. At most one
+gap is declared per completed pass, for the lowest eligible unit first, and
+only one gap event is held at a time. A further expiry waits until the event
+is accepted. A pass in which a matching entry was seen but could not be
+taken (a hit was already pending on that line) declares no gap for that
+unit. The effective timeout is the larger of ``GAP_TIMEOUT`` and 1,024
+cycles, which exceeds a full search pass of both queues (at most 2 x 256
+cycles with writes taking the queue's port first).
+
+A load of E[u] from the registers stalls resolution in that cycle and the
+next, and a gap move stalls it for three cycles.
 
 5.5 Buffer space
 -------------------------------------------------------------------------------
@@ -342,7 +351,7 @@ A staging FIFO passes words through its bypass register while the host is
 ready. When the host stalls, further words go to its 256 x 128 SRAM. Once the
 SRAM holds words, the FIFO accepts no input and reads the SRAM every cycle
 that the host allows until it is empty, and then returns to the bypass. This
-keeps order on a single-port memory (case 1 of the second review). The
+keeps order on a single-port memory (design review table, row R1). The
 recovery after a stall of S cycles at full load therefore takes about S
 cycles, during which the partition's queues absorb the input.
 
@@ -479,7 +488,8 @@ a buffer write and an egress read on one bank    the read, the write waits in
                                                  a holding register
 a queue write and a search or refill read        the write first
 a counter read in the cycle it counts            the value before the increment
-``EXPECTED_HI`` write and an emit of that unit   the write wins
+``EXPECTED_HI`` write and an emit of that unit   the write wins, resolution
+                                                 stalls two cycles
 gap events of several feeds                      round robin
 a gap log write and a register read of the log   the write first, the read
                                                  waits one cycle
@@ -502,12 +512,15 @@ Reset                  Behaviour
 =====================  ========================================================
 ``rst_n`` low          synchronized on ``clk`` (two stages). The whole core,
                        the partitions and the AXI4-Lite slave are reset.
-                       ``axil_clk`` and ``axil_clk_out`` stop, line input is
+                       The divider is cleared three cycles after the reset
+                       reaches the core, so the slave sees reset edges before
+                       ``axil_clk`` and ``axil_clk_out`` stop. Line input is
                        discarded, ``host_tvalid`` is low and every AXI4-Lite
                        ready is low. Registers return to their reset values.
 ``axil_rst_n`` low     synchronized on ``clk``, stretched to at least 8 cycles
-                       of ``clk`` (4 edges of ``axil_clk``). Only the slave is
-                       reset; arbitration and the host stream go on. All
+                       of ``clk`` (4 edges of ``axil_clk``), and held for 8
+                       cycles after ``axil_clk`` restarts. Only the slave is
+                       reset, and arbitration and the host stream go on. All
                        ready and valid outputs of the slave are low while it
                        is reset. After the reset, ``axil_awready`` and
                        ``axil_arready`` stay low until the register bus has
@@ -516,10 +529,11 @@ Reset                  Behaviour
 
 An access that the slave had accepted and not yet answered when a core reset
 arrived is remembered by flags that only ``axil_rst_n`` clears, and is
-answered with SLVERR (read data 0) once the core reset has ended (case 3 of
-the second review). An access may start in the first ``axil_clk_out`` cycle
-after a reset ends. No port accepts a transfer while the logic behind it is
-in reset.
+answered with SLVERR (read data 0) once the core reset has ended (design
+review table, row R3). Because those flags are cleared only by
+``axil_rst_n``, both resets must be asserted together at power-up. An access
+may start in the first ``axil_clk_out`` cycle after a reset ends. No port
+accepts a transfer while the logic behind it is in reset.
 
 
 10. Scan
@@ -529,4 +543,6 @@ Scan is mux scan. ``scan_en`` high shifts every chain by one bit per clock
 edge. Chain k (0 to 7) of the top runs through the top's own ``clk`` flops
 and then through chain k of ``u_feed0`` to ``u_feed3``. Chain 8 holds the
 ``axil_clk`` flops. The ``axil_clk`` divider is not scanned, and its clear is
-blocked while ``scan_en`` is high. In the RTL the scan outputs are tied low.
+blocked while ``scan_en`` is high. In the RTL the partition's scan outputs
+are tied low, and the top wires each chain through the four partitions, so
+its scan outputs read low until scan is inserted.

@@ -57,8 +57,9 @@ Unit                  Function
                       malformed packets
 ``msg_buffer`` x2     two 256 x 128 SRAM banks interleaved by word address, a
                       circle of 512 words
-``desc_queue`` x2     256 x 64 SRAM FIFO of descriptors with a two-entry head
-                      stage and a bypass
+``desc_queue`` x2     256 x 64 SRAM FIFO of descriptors with a four-entry
+                      head stage, of which two entries are compared, and a
+                      bypass
 ``seq_arbiter``       expected sequences, compare and select of both heads,
                       search beyond the heads, gap timers
 ``egress_packer``     record header and payload, packed in 32-bit slots
@@ -182,7 +183,20 @@ Block (bytes)       Words per    Messages held   Skew tolerance
 The worst case is the 16-byte block, at 521 cycles (about 0.5 us). The gap
 timeout must exceed the skew, so its reset value is 4,096 cycles.
 
-4.2 Host stalls
+4.2 True gaps at full load
+-------------------------------------------------------------------------------
+
+A message lost on both lines stalls its unit until the gap timer expires and
+a search pass that started after the expiry has ended, at least 1,024 + 512
+cycles. At full line rate both queues fill in about 520 cycles, so a true gap
+in a feed that carries a single unit at full load costs the messages that
+arrive once the queues are full, and they are counted in ``OVERFLOW``. The
+timeout must still exceed the line skew (section 4.1), so this loss cannot
+be removed by a shorter timeout. Below about a quarter of the line rate a
+true gap costs nothing but the missing message, and the gap runs of the
+testbench are made at such loads.
+
+4.3 Host stalls
 -------------------------------------------------------------------------------
 
 A staging FIFO cannot write and read its single-port SRAM in one cycle at
@@ -272,7 +286,7 @@ or gap event is in flight, and while its reset is asserted and one cycle
 after. The registers that decide this run on the ungated clock. A gap event
 keeps the gate open until the partition has registered its acceptance and
 withdrawn the request, so a stopped partition never holds a stale request
-(the second review of the plan, case 4).
+(design review table, row R4).
 
 
 7. Resets
@@ -298,7 +312,7 @@ follows.
 No port accepts a transfer while the logic behind it is in reset. The slave's
 ready outputs are forced low while its reset is asserted. An access that was
 accepted and not answered when a core reset arrived is answered with SLVERR
-once the reset ends (the second review of the plan, case 3).
+once the reset ends (design review table, row R3).
 
 
 8. Floorplan
