@@ -62,6 +62,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/arb_ref_model.sv",
   "macros": [
+    "arb_feed",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x32"

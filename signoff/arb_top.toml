@@ -20,6 +20,10 @@ sdc  = ["constraints/arb_top.sdc"]
 name = "shift"
 sdc  = ["constraints/arb_top_shift.sdc"]
 
+# Hardened partition
+[[macro]]
+name = "arb_feed"
+
 # Memories
 [[macro]]
 name = "fakeram_256x128"
