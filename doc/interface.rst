@@ -270,8 +270,11 @@ waiting once a search has seen an ahead entry of it since E[u] last
 changed. While no head can be resolved, the arbiter searches each queue, one
 entry per cycle and queue, from the head to the newest entry present when
 the pass starts. Entries pushed during a pass are covered by the next pass,
-and passes repeat while a unit waits and no head can be resolved. A queue
-write takes the SRAM port first. A found entry (the expected sequence
+and passes repeat while a unit waits and no head can be resolved. Every
+descriptor is also compared with E[u] of its unit as it is written, so that a
+matching entry written behind a finished pass voids that pass for its unit,
+and an ahead entry enters the unit's lowest-ahead record. A queue write takes
+the SRAM port first, then a head refill, then a search read. A found entry (the expected sequence
 of its unit) is emitted out of arrival order, in a cycle in which no head is
 resolved, and is marked in that line's consumed bitmap. The head skips it
 later. During a pass the arbiter also records, for each unit, the queued
@@ -304,13 +307,19 @@ cycles with writes taking the queue's port first).
 A load of E[u] from the registers stalls resolution in that cycle and the
 next, and a gap move stalls it for three cycles.
 
+A consumed head is skipped in one cycle, which counts as that cycle's
+resolution like a drop. When both lines have a search hit in one cycle, line
+A's is emitted first.
+
 5.5 Buffer space
 -------------------------------------------------------------------------------
 
 Each line's buffer is a circle of 512 words of 16 bytes. A payload starts on
 a word and takes ceil(N / 16) words. Space is freed in queue order as the
 head passes entries, emitted, dropped or skipped, but never past the first
-word of the oldest emitted message that egress has not yet read.
+word of any emitted message of that line that egress has not yet read. Since
+the search emits out of arrival order, that word is the one nearest the free
+pointer in buffer order, not the oldest in emission order.
 
 
 6. Throughput and tolerances

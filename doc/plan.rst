@@ -395,3 +395,50 @@ so that its LEF and RTL agree. At the top, chain k runs through the top's own
 ``clk`` flops and then through chain k of ``u_feed0`` to ``u_feed3``. The
 ``axil_clk`` flops form chain 8. The divider flop is left out, and its clear
 is blocked while ``scan_en`` is high.
+
+
+11. Protocol models
+===============================================================================
+
+The ordering and replay rules of the arbiter were model-checked with rumur
+before the arbiter's RTL was trusted. ``make model`` generates, compiles and
+runs both models (two threads, ten minutes at most each) and fails on any
+error, time-out or missing completion line. The models and their last run
+are listed below.
+
+================  ==========================================  ==========  =====
+Model             Represents                                  States      Time
+================  ==========================================  ==========  =====
+``arb_messages``  two lines with loss, duplication, skew and  2,593,945   73 s
+                  interleaved units into queues of depth 4,
+                  two units (four and two sequences)
+``arb_pipeline``  the pipeline cycle by cycle: single-port    1,089,934   35 s
+                  queue rings of 3 slots, head stages with
+                  bypass and refill, search reads, consumed
+                  bitmaps, gap timer, lowest-ahead record,
+                  3-word buffers with free pointers, egress
+                  command queue and egress stall
+================  ==========================================  ==========  =====
+
+Both check that every unit emits in strictly increasing sequence order and
+exactly once for every message present on either line, that a gap is
+declared only for a message in neither queue, and that the design does not
+deadlock. The message model treats an unexpected verdict or event as an
+error. The pipeline model also checks that no queued or emitted buffer word
+is freed or overwritten before egress reads it.
+
+The models leave out the 40-bit wrap, disabled units, register loads of
+E[u], counters, multi-word payloads and the bank holding register. The
+pipeline model was cut to two sequences per unit, because three passed 15
+million states in ten minutes, so the case of row R2 of the review table is
+covered by the message model only.
+
+The rules that the models settled are in the interface specification,
+section 5: a search pass ends at the newest entry present at its start,
+descriptors are compared with E[u] as they are written, a consumed head
+costs one resolution, and the free pointer stops at the nearest unread word
+in buffer order. Four counterexamples, found with one rule changed at a
+time, are repeated by the testbench: the two lines blocking each other (row
+1), the gap target (row R2), the free pointer in emission order, and a
+matching descriptor written behind a finished pass.
+
