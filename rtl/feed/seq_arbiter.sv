@@ -38,6 +38,9 @@ module seq_arbiter #(
   input  logic [62:0]            queue_a_search_desc,
   input  logic [7:0]             queue_a_search_slot,
   input  logic                   queue_a_search_done,
+  input  logic                   queue_a_push_valid,
+  input  logic                   queue_a_push_ready,
+  input  logic [62:0]            queue_a_push_desc,
 
   // Queue B
   input  logic                   queue_b_occupied,
@@ -56,6 +59,9 @@ module seq_arbiter #(
   input  logic [62:0]            queue_b_search_desc,
   input  logic [7:0]             queue_b_search_slot,
   input  logic                   queue_b_search_done,
+  input  logic                   queue_b_push_valid,
+  input  logic                   queue_b_push_ready,
+  input  logic [62:0]            queue_b_push_desc,
 
   // Emit to egress
   output logic                   emit_valid,
@@ -120,6 +126,18 @@ module seq_arbiter #(
     return result;
   endfunction
 
+  // Unsigned 40-bit compare built as a tree of 8-bit compares, so that the
+  // record update does not map to a ripple chain.
+  function automatic logic below(input logic [39:0] left, input logic [39:0] right);
+    logic  result;
+    result = 1'b0;
+    for (int group = 0; group < 5; group++) begin
+      if (left[8*group +: 8] != right[8*group +: 8])
+        result = (left[8*group +: 8] < right[8*group +: 8]);
+    end
+    return result;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Queue signals by line
   // ---------------------------------------------------------------------------
@@ -136,6 +154,8 @@ module seq_arbiter #(
   logic [62:0]  word_desc [LINES];
   logic [7:0]   word_slot [LINES];
   logic         word_done [LINES];
+  logic         push_write [LINES];
+  logic [62:0]  push_desc [LINES];
 
   assign head0_valid[0]  = queue_a_head0_valid;
   assign head0_desc[0]   = queue_a_head0_desc;
@@ -149,6 +169,8 @@ module seq_arbiter #(
   assign word_desc[0]    = queue_a_search_desc;
   assign word_slot[0]    = queue_a_search_slot;
   assign word_done[0]    = queue_a_search_done;
+  assign push_write[0]   = queue_a_push_valid && queue_a_push_ready;
+  assign push_desc[0]    = queue_a_push_desc;
 
   assign head0_valid[1]  = queue_b_head0_valid;
   assign head0_desc[1]   = queue_b_head0_desc;
@@ -162,6 +184,8 @@ module seq_arbiter #(
   assign word_desc[1]    = queue_b_search_desc;
   assign word_slot[1]    = queue_b_search_slot;
   assign word_done[1]    = queue_b_search_done;
+  assign push_write[1]   = queue_b_push_valid && queue_b_push_ready;
+  assign push_desc[1]    = queue_b_push_desc;
 
   // ---------------------------------------------------------------------------
   // State
@@ -592,52 +616,170 @@ module seq_arbiter #(
   end
 
   // ---------------------------------------------------------------------------
-  // Smallest ahead distance
+  // Written descriptor compare
   // ---------------------------------------------------------------------------
 
-  logic [39:0]  record_of_a;
-  logic [39:0]  record_of_b;
-  logic         found_of_a;
-  logic         found_of_b;
-  logic         less_a;
-  logic         less_b;
-  logic         a_not_above_b;
+  // A pass ends at the newest entry of its start, so a descriptor written
+  // later is compared here instead. As in the search, E of the unit is picked
+  // in the write cycle and compared in the next. A match disarms the unit,
+  // and so does a stale pick, while an ahead entry of an armed unit is
+  // offered to the record.
+  logic         write_valid [LINES];
+  logic         write_fresh [LINES];
+  logic [39:0]  write_seq [LINES];
+  logic [39:0]  write_base [LINES];
+  logic [7:0]   write_onehot [LINES];
+  logic         write_match [LINES];
+  logic         write_candidate_valid [LINES];
+  logic [7:0]   write_candidate_onehot [LINES];
+  logic [39:0]  write_candidate_distance [LINES];
+  logic [7:0]   armed_all;
 
-  assign record_of_a   = pick_narrow(candidate_onehot[0], record_distance);
-  assign record_of_b   = pick_narrow(candidate_onehot[1], record_distance);
-  assign found_of_a    = |(candidate_onehot[0] & {{(8-NUM_UNITS){1'b0}}, record_found});
-  assign found_of_b    = |(candidate_onehot[1] & {{(8-NUM_UNITS){1'b0}}, record_found});
-  assign less_a        = !found_of_a || (candidate_distance[0] < record_of_a);
-  assign less_b        = !found_of_b || (candidate_distance[1] < record_of_b);
-  assign a_not_above_b = !(candidate_distance[1] < candidate_distance[0]);
+  assign armed_all = {{(8-NUM_UNITS){1'b0}}, armed};
 
-  for (genvar unit = 0; unit < NUM_UNITS; unit++) begin : g_record
-    logic  from_a;
-    logic  from_b;
-    logic  take_a;
-    logic  take_b;
-    logic  clear;
+  for (genvar line = 0; line < LINES; line++) begin : g_write
+    logic [7:0]   onehot;
+    logic [39:0]  distance;
+    logic         equal;
+    logic         ahead;
+    logic         usable;
 
-    assign from_a = candidate_valid[0] && candidate_onehot[0][unit];
-    assign from_b = candidate_valid[1] && candidate_onehot[1][unit];
-    assign take_a = from_a && less_a && (!from_b || a_not_above_b);
-    assign take_b = from_b && less_b && (!from_a || !a_not_above_b);
-    assign clear  = change[unit] || !unit_enable[unit];
+    // Write stage
+    assign onehot = 8'd1 << push_desc[line][22:20];
 
     always_ff @(posedge clk) begin
       if (!rst_n)
-        record_found[unit] <= 1'b0;
-      else if (clear)
-        record_found[unit] <= 1'b0;
-      else if (take_a || take_b)
-        record_found[unit] <= 1'b1;
+        write_valid[line] <= 1'b0;
+      else
+        write_valid[line] <= push_write[line];
     end
 
     always_ff @(posedge clk) begin
-      if (!clear && take_a)
-        record_store[unit] <= candidate_distance[0];
-      else if (!clear && take_b)
-        record_store[unit] <= candidate_distance[1];
+      if (push_write[line]) begin
+        write_fresh[line]  <= !(|(onehot & change_all));
+        write_seq[line]    <= push_desc[line][62:23];
+        write_base[line]   <= pick_narrow(onehot, expected_low);
+        write_onehot[line] <= onehot;
+      end
+    end
+
+    // Compare stage
+    assign distance = write_seq[line] - write_base[line];
+    assign equal    = (write_seq[line] == write_base[line]);
+    assign ahead    = !distance[39] && !equal;
+    assign usable   = write_valid[line] && write_fresh[line] && |(write_onehot[line] & enabled_all & armed_all) && !(|(write_onehot[line] & change_all));
+
+    assign write_match[line] = write_valid[line] && (equal || !write_fresh[line]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        write_candidate_valid[line] <= 1'b0;
+      else
+        write_candidate_valid[line] <= usable && ahead;
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_valid[line]) begin
+        write_candidate_onehot[line]   <= write_onehot[line];
+        write_candidate_distance[line] <= distance;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Smallest ahead distance
+  // ---------------------------------------------------------------------------
+
+  // Offers 0 and 1 are search candidates of lines A and B, 2 and 3 written
+  // descriptors. The lower index wins a tie.
+  localparam int OFFERS = 4;
+
+  logic         offer_valid [OFFERS];
+  logic [7:0]   offer_onehot [OFFERS];
+  logic [39:0]  offer_distance [OFFERS];
+  logic         offer_less [OFFERS];
+  logic         offer_beats [OFFERS][OFFERS];
+
+  logic [NUM_UNITS-1:0] record_lowered;
+
+  assign offer_valid[0]    = candidate_valid[0];
+  assign offer_onehot[0]   = candidate_onehot[0];
+  assign offer_distance[0] = candidate_distance[0];
+  assign offer_valid[1]    = candidate_valid[1];
+  assign offer_onehot[1]   = candidate_onehot[1];
+  assign offer_distance[1] = candidate_distance[1];
+  assign offer_valid[2]    = write_candidate_valid[0];
+  assign offer_onehot[2]   = write_candidate_onehot[0];
+  assign offer_distance[2] = write_candidate_distance[0];
+  assign offer_valid[3]    = write_candidate_valid[1];
+  assign offer_onehot[3]   = write_candidate_onehot[1];
+  assign offer_distance[3] = write_candidate_distance[1];
+
+  for (genvar offer = 0; offer < OFFERS; offer++) begin : g_offer
+    logic [39:0]  stored;
+    logic         found;
+
+    assign stored = pick_narrow(offer_onehot[offer], record_distance);
+    assign found  = |(offer_onehot[offer] & {{(8-NUM_UNITS){1'b0}}, record_found});
+
+    assign offer_less[offer] = !found || below(offer_distance[offer], stored);
+
+    for (genvar other = 0; other < OFFERS; other++) begin : g_other
+      if (other == offer) begin : g_self
+        assign offer_beats[offer][other] = 1'b1;
+      end else if (other > offer) begin : g_later
+        assign offer_beats[offer][other] = !below(offer_distance[other], offer_distance[offer]);
+      end else begin : g_earlier
+        assign offer_beats[offer][other] = below(offer_distance[offer], offer_distance[other]);
+      end
+    end
+  end
+
+  for (genvar unit = 0; unit < NUM_UNITS; unit++) begin : g_record
+    logic [OFFERS-1:0]  offered;
+    logic [OFFERS-1:0]  accept;
+    logic [39:0]        winner;
+    logic               clear;
+
+    for (genvar offer = 0; offer < OFFERS; offer++) begin : g_offered
+      assign offered[offer] = offer_valid[offer] && offer_onehot[offer][unit];
+    end
+
+    always_comb begin
+      for (int offer = 0; offer < OFFERS; offer++) begin
+        accept[offer] = offered[offer] && offer_less[offer];
+        for (int other = 0; other < OFFERS; other++) begin
+          accept[offer] = accept[offer] && (!offered[other] || offer_beats[offer][other]);
+        end
+      end
+    end
+
+    assign clear = change[unit] || !unit_enable[unit];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_found[unit]   <= 1'b0;
+        record_lowered[unit] <= 1'b0;
+      end else begin
+        if (clear)
+          record_found[unit] <= 1'b0;
+        else if (|accept)
+          record_found[unit] <= 1'b1;
+        record_lowered[unit] <= !clear && (|accept);
+      end
+    end
+
+    // At most one offer is accepted per unit
+    always_comb begin
+      winner = '0;
+      for (int offer = 0; offer < OFFERS; offer++) begin
+        winner = winner | (offer_distance[offer] & {40{accept[offer]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!clear && (|accept))
+        record_store[unit] <= winner;
     end
   end
 
@@ -708,7 +850,9 @@ module seq_arbiter #(
 
   assign any_resolvable = (head0_valid[0] && (!verdict_valid[0] || drop_ok[0] || emit_ok[0])) || (head0_valid[1] && (!verdict_valid[1] || drop_ok[1] || emit_ok[1]));
 
-  assign pass_start = search_wanted && !pass_run;
+  // No pass starts while a declaration is pending, since pass_start would
+  // re-arm a unit that a late write has just disarmed.
+  assign pass_start = search_wanted && !pass_run && !declare_valid && !declare_second;
   assign pass_end   = pass_run && pass_done[0] && pass_done[1];
 
   assign queue_a_search_start  = pass_start;
@@ -738,7 +882,7 @@ module seq_arbiter #(
   for (genvar unit = 0; unit < NUM_UNITS; unit++) begin : g_armed
     logic  disarm;
 
-    assign disarm = change[unit] || !unit_enable[unit] || ((hit_load[0] || hit_missed[0]) && word_stage_onehot[0][unit]) || ((hit_load[1] || hit_missed[1]) && word_stage_onehot[1][unit]);
+    assign disarm = change[unit] || !unit_enable[unit] || ((hit_load[0] || hit_missed[0]) && word_stage_onehot[0][unit]) || ((hit_load[1] || hit_missed[1]) && word_stage_onehot[1][unit]) || (write_match[0] && write_onehot[0][unit]) || (write_match[1] && write_onehot[1][unit]);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -758,7 +902,21 @@ module seq_arbiter #(
   assign lowest        = eligible & (~eligible + 1'b1);
   assign declare_start = pass_end && (|eligible) && !gap_valid && !declare_valid && !declare_second;
 
-  assign gap_apply = declare_second && (|(declare_onehot & armed & record_found)) && !(expected_load && (expected_load_unit == declare_index));
+  // Descriptors written in the last three cycles before the move are not in
+  // the distance read for it. The move is dropped when one of them belongs to
+  // the declared unit and may lie below that distance, and the next pass
+  // retries with the record updated.
+  logic [7:0]  declare_all;
+  logic        late_write;
+  logic        late_lower;
+  logic        late_record;
+
+  assign declare_all = {{(8-NUM_UNITS){1'b0}}, declare_onehot};
+  assign late_write  = (write_valid[0] && |(write_onehot[0] & declare_all)) || (write_valid[1] && |(write_onehot[1] & declare_all));
+  assign late_lower  = (write_candidate_valid[0] && |(write_candidate_onehot[0] & declare_all) && (write_candidate_distance[0] < gap_distance)) || (write_candidate_valid[1] && |(write_candidate_onehot[1] & declare_all) && (write_candidate_distance[1] < gap_distance));
+  assign late_record = |(record_lowered & declare_onehot);
+
+  assign gap_apply = declare_second && (|(declare_onehot & armed & record_found)) && !(expected_load && (expected_load_unit == declare_index)) && !late_write && !late_lower && !late_record;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -802,6 +960,6 @@ module seq_arbiter #(
     end
   end
 
-  assign arbiter_busy = queue_a_occupied || queue_b_occupied || pass_run || search_wanted || declare_valid || declare_second || refresh || gap_valid || hit_valid[0] || hit_valid[1] || candidate_valid[0] || candidate_valid[1];
+  assign arbiter_busy = queue_a_occupied || queue_b_occupied || pass_run || search_wanted || declare_valid || declare_second || refresh || gap_valid || hit_valid[0] || hit_valid[1] || candidate_valid[0] || candidate_valid[1] || write_candidate_valid[0] || write_candidate_valid[1];
 
 endmodule
