@@ -37,15 +37,15 @@ for level in arb_feed arb_top; do
 done
 
 # Partition flow through global placement
-step arb_feed_flow make feed-place-global THREADS=4
+step arb_feed_flow make feed-global-place
 
 # Constraints and taps on the placed partition and the synthesized top
-step arb_feed_early signoff run signoff/arb_feed.toml --early build/arb_feed/3_3_place_gp.odb --out $out/arb_feed_early
+step arb_feed_early signoff run signoff/arb_feed.toml --early build/arb_feed/global_place.odb --out $out/arb_feed_early
 step arb_top_synth make top-synth THREADS=4
 step arb_top_early signoff run signoff/arb_top.toml --early build/arb_top/synth/arb_top.v --out $out/arb_top_early
 
 # Floorplan and scan targets of the placed partition
-step arb_feed_floorplan openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+step arb_feed_floorplan openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 
 echo
 if [ $failed -gt 0 ]; then

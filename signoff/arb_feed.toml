@@ -19,6 +19,17 @@ sdc  = ["constraints/arb_feed.sdc"]
 name = "shift"
 sdc  = ["constraints/arb_feed_shift.sdc"]
 
+# Port budgets
+# Every port is registered inside the partition and again by a top station
+# beside its pins, which keeps 150 ps of the cycle on each side (design plan,
+# section 6.4).
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
 # Memories
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,127 @@
+# ------------------------------------------------------------------------------
+# arb_feed.mk : feed partition stages, synthesis to detailed placement
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs or the settings change, never
+# for a date alone. Its stamp holds the hash of both and is written last, so a
+# failed or stopped stage always runs again. Every stage after synthesis starts
+# from the database that the stage before it saved.
+
+FEED_BUILD          ?= build/arb_feed
+FEED_FLOW           := flow/arb_feed
+FEED_THREADS        := 4
+FEED_VT             := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(FEED_FLOW)/config.mk)
+FEED_ORFS_RESULTS   := $(FEED_BUILD)/orfs/results/asap7/arb_feed/base
+FEED_SOURCES         = $(sort $(wildcard rtl/feed/*.sv rtl/common/*.sv))
+
+# Synthesis keeps flops off DFFHQx4, which has no scan twin, and leaves scan
+# flops to the scan stage and clock gates to the clockgate pass. Placement may
+# size both.
+FEED_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+FEED_PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+FEED_SETTINGS = threads $(FEED_THREADS) vt $(FEED_VT) \
+                synth $(FEED_SYNTH_DONT_USE) place $(FEED_PLACE_DONT_USE) \
+                $(shell openroad -version) $(shell yosys -V)
+
+FEED_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(abspath $(FEED_FLOW)/config.mk) \
+            WORK_HOME=$(abspath $(FEED_BUILD)/orfs) \
+            NUM_CORES=$(FEED_THREADS) \
+            DONT_USE_CELLS='$(FEED_SYNTH_DONT_USE)'
+
+FEED_OPENROAD = ARB_FEED_BUILD=$(FEED_BUILD) \
+                ARB_FEED_VT='$(FEED_VT)' \
+                ARB_FEED_DONT_USE='$(FEED_PLACE_DONT_USE)' \
+                openroad -exit -no_init -no_splash -threads $(FEED_THREADS)
+
+# $(1) stage, $(2) its output, $(3) its inputs, $(4) its command
+define feed_stage
+	@mkdir -p $(FEED_BUILD)/logs $(FEED_BUILD)/reports
+	@sums=$$(sha256sum $(3)) || exit 1; \
+	hash=$$(printf '%s\n%s\n' "$$sums" '$(FEED_SETTINGS)' | sha256sum | cut -c1-64); \
+	stamp=$(FEED_BUILD)/$(1).stamp; \
+	if [ -f $(FEED_BUILD)/$(2) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "arb_feed $(1): inputs unchanged"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "arb_feed $(1): running, log in $(FEED_BUILD)/logs/$(1).log"; \
+	  ( $(4) ) > $(FEED_BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(FEED_BUILD)/logs/$(1).log; exit 1; }; \
+	  echo "$$hash" > $$stamp; \
+	  echo "arb_feed $(1): done"; \
+	fi
+endef
+
+.PHONY: feed-synth feed-floorplan feed-macro-place feed-pin-place feed-pdn \
+        feed-tapcell feed-scan-replace feed-global-place feed-detail-place \
+        feed-place-global feed-place feed-check
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+feed-synth:
+	$(call feed_stage,synth,synth/arb_feed.v,\
+	  $(FEED_SOURCES) $(FEED_FLOW)/config.mk $(FEED_FLOW)/synth.tcl,\
+	  $(FEED_ORFS) clean_synth && \
+	  $(FEED_ORFS) $(abspath $(FEED_ORFS_RESULTS))/1_2_yosys.v && \
+	  mkdir -p $(FEED_BUILD)/synth && \
+	  cp $(FEED_ORFS_RESULTS)/1_2_yosys.v $(FEED_BUILD)/synth/arb_feed.v && \
+	  cp $(FEED_BUILD)/orfs/reports/asap7/arb_feed/base/synth_stat.txt $(FEED_BUILD)/reports/synth_stat.txt)
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+feed-floorplan: feed-synth
+	$(call feed_stage,floorplan,floorplan.odb,\
+	  $(FEED_BUILD)/synth/arb_feed.v $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/floorplan.tcl scripts/utilization.tcl,\
+	  $(FEED_OPENROAD) $(FEED_FLOW)/floorplan.tcl)
+
+feed-macro-place: feed-floorplan
+	$(call feed_stage,macro_place,macro_place.odb,\
+	  $(FEED_BUILD)/floorplan.odb $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/macro_place.tcl,\
+	  $(FEED_OPENROAD) $(FEED_FLOW)/macro_place.tcl)
+
+feed-pin-place: feed-macro-place
+	$(call feed_stage,pin_place,pin_place.odb,\
+	  $(FEED_BUILD)/macro_place.odb $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/pin_place.tcl $(FEED_FLOW)/pin_order.txt,\
+	  $(FEED_OPENROAD) $(FEED_FLOW)/pin_place.tcl)
+
+feed-pdn: feed-pin-place
+	$(call feed_stage,pdn,pdn.odb,\
+	  $(FEED_BUILD)/pin_place.odb $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/pdn.tcl,\
+	  $(FEED_OPENROAD) $(FEED_FLOW)/pdn.tcl)
+
+feed-tapcell: feed-pdn
+	$(call feed_stage,tapcell,tapcell.odb,\
+	  $(FEED_BUILD)/pdn.odb $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/tapcell.tcl,\
+	  $(FEED_OPENROAD) $(FEED_FLOW)/tapcell.tcl)
+
+# ==============================================================================
+# Scan and placement
+# ==============================================================================
+
+feed-scan-replace: feed-tapcell
+	$(call feed_stage,scan_replace,scan_replace.odb,\
+	  $(FEED_BUILD)/tapcell.odb $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/scan_replace.tcl,\
+	  $(FEED_OPENROAD) $(FEED_FLOW)/scan_replace.tcl)
+
+feed-global-place: feed-scan-replace
+	$(call feed_stage,global_place,global_place.odb,\
+	  $(FEED_BUILD)/scan_replace.odb $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/global_place.tcl constraints/arb_feed.sdc,\
+	  $(FEED_OPENROAD) $(FEED_FLOW)/global_place.tcl)
+
+feed-detail-place: feed-global-place
+	$(call feed_stage,detail_place,detail_place.odb,\
+	  $(FEED_BUILD)/global_place.odb $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/detail_place.tcl constraints/arb_feed.sdc,\
+	  $(FEED_OPENROAD) $(FEED_FLOW)/detail_place.tcl)
+
+# Short names used by CI and the top Makefile
+feed-place-global: feed-global-place
+feed-place: feed-detail-place
+
+# Floorplan and scan targets on the placed database
+feed-check: feed-detail-place
+	CHECK_DB=$(FEED_BUILD)/detail_place.odb \
+	  openroad -exit -no_init -no_splash -threads $(FEED_THREADS) scripts/check_floorplan.tcl
