@@ -116,9 +116,11 @@ Port                       Dir    Width   Function
 
 The register port carries one access at a time. After ``cfg_req``, the
 partition answers with ``cfg_ack`` exactly three cycles later, and the top
-issues no other request before that ``cfg_ack``. The top raises ``wake`` at
-least two cycles before ``cfg_req`` and before the first line beat of a
-packet reaches the partition.
+issues no other request before that ``cfg_ack``. ``wake`` reaches the
+partition at least two cycles before ``cfg_req`` and one cycle before the
+first line beat of a packet. The partition registers it on the ungated clock
+and opens its root gate from that register, in time for the edge that
+captures the beat.
 
 A gap event is offered with ``gap_valid`` and its fields held until the cycle
 in which ``gap_valid`` and ``gap_ready`` are both high. ``gap_valid`` falls in

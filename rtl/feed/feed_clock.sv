@@ -17,9 +17,8 @@ module feed_clock (
   logic reset_tail;
   logic open_q;
 
-  // wake leads the first beat or request by two cycles, and the gate passes
-  // an edge one cycle after its enable register, so wake is held for two
-  // cycles until the input registers report busy themselves.
+  // wake is held for two cycles, until the input registers report busy
+  // themselves.
   always_ff @(posedge clk) begin
     wake_q     <= wake;
     wake_hold  <= wake_q;
@@ -27,11 +26,12 @@ module feed_clock (
     open_q     <= wake_q || wake_hold || busy || !rst_n || reset_tail;
   end
 
-  // The reset term also bypasses the register, so a reset of a single cycle
-  // still reaches the gated flops.
+  // wake_q and the reset also bypass the open register. wake reaches the
+  // partition one cycle before the first beat, so only a registered wake can
+  // open the gate in time for the edge that captures that beat.
   logic enable;
 
-  assign enable = open_q || !rst_n;
+  assign enable = open_q || wake_q || !rst_n;
 
   clock_gate u_root_gate (
     .clk         (clk),
