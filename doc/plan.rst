@@ -289,6 +289,34 @@ withdrawn the request, so a stopped partition never holds a stale request
 (design review table, row R4).
 
 
+6.4 Partition port budgets
+-------------------------------------------------------------------------------
+
+Every partition port is registered inside the partition and again by a top
+station beside its pins, so one set of budgets holds for all four
+placements. The share of the cycle kept by the top's side of each crossing is
+derived below from the kit's Liberty at SS (DFFHQNx2 clock-to-output 56 ps,
+setup 8 ps, BUFx4 43 ps).
+
+=============================================  ==========  ==========
+Term (ps)                                      Input       Output
+=============================================  ==========  ==========
+station clock against the partition's mean     50          50
+arrival (half the hierarchy skew)
+station clock-to-output, or station setup      56          8
+spine wire, 20 um or less                      5           5
+top input buffer                               0           43
+reserve for repair or a longer route           39          44
+budget (``-max``)                              150         150
+=============================================  ==========  ==========
+
+The partition keeps the remaining 820 ps of the 1,000 ps cycle, less the 30 ps
+uncertainty and the derates. Hold budgets are 0 on both sides, since the
+station's fast clock-to-output of 28 ps covers a station clocked up to about
+20 ps ahead of the partition's mean, and anything beyond that is repaired on
+the top's side. Shift mode keeps the same budgets in picoseconds, because the
+wires do not scale with the period.
+
 7. Resets
 ===============================================================================
 

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module feed_regs #(
-  parameter int NUM_UNITS = 4
+  parameter int NUM_UNITS = 2
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

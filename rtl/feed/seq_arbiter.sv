@@ -8,7 +8,7 @@
 // unit from registers, and the loop only picks among these results, so the
 // head that follows a pop is judged without a second cycle.
 module seq_arbiter #(
-  parameter int NUM_UNITS = 4
+  parameter int NUM_UNITS = 2
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -73,7 +73,7 @@ module arb_top (
 
   // Must equal the default NUM_UNITS of arb_feed, which is not overridden
   // here. It is only reported in ARB_INFO.
-  localparam int NUM_UNITS = 4;
+  localparam int NUM_UNITS = 2;
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
