@@ -1,0 +1,69 @@
+===============================================================================
+Cataract-ARB runs
+===============================================================================
+
+Each run that decided something is listed below, with the commit of the
+sources it read. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates, 10% on the SRAMs and 30 ps setup uncertainty, with ideal clocks
+before the clock tree. A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 16 9 9 7 9 7 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``feed_place_u4`` (arb_feed, NUM_UNITS 4)
+     - d64a81e
+     - detailed placement
+     - +59.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 160.3 x 160.4 um, 52,050 cells, 58.3% placed
+   * - ``feed_place_u2`` (arb_feed, NUM_UNITS 2)
+     - 6791848
+     - detailed placement
+     - +76.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 155.7 x 155.8 um, 45,745 cells, 54.0% at floorplan
+   * - ``top_place_estimate`` (arb_top, estimated partition view)
+     - d4502eb
+     - placement
+     - +97
+     - 0
+     - not run
+     - 0 (trial global route)
+     - not run
+     - die 333.1 x 342.1 um, 18,875 own cells
+   * - ``bench_workload_1`` (arb_top bench, workload run)
+     - 9c30cb4
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - FAIL, 0.0517 messages per cycle (record ``bench_wake``)
+   * - ``bench_workload_2`` (arb_top bench, workload run)
+     - c53d412
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - PASS, 0.9836 per cycle, latency 12 cycles
+
+Records of the runs are in ``feed_place.rst`` and ``bench_wake.rst``.
