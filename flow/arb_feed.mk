@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# arb_feed.mk : feed partition stages, synthesis to detailed placement
+# arb_feed.mk : feed partition stages, synthesis to timing views
 # ------------------------------------------------------------------------------
 
 # A stage reruns when the content of its inputs or the settings change, never
@@ -54,7 +54,7 @@ endef
 
 .PHONY: feed-synth feed-floorplan feed-macro-place feed-pin-place feed-pdn \
         feed-tapcell feed-scan-replace feed-global-place feed-detail-place \
-        feed-place-global feed-place feed-check
+        feed-place-global feed-place feed-check feed-views feed-picture
 
 # ==============================================================================
 # Synthesis
@@ -117,6 +117,27 @@ feed-detail-place: feed-global-place
 	  $(FEED_BUILD)/global_place.odb $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/detail_place.tcl constraints/arb_feed.sdc,\
 	  $(FEED_OPENROAD) $(FEED_FLOW)/detail_place.tcl)
 
+# ==============================================================================
+# Views
+# ==============================================================================
+
+# The views are written from the latest partition database, and
+# FEED_VIEW_SOURCE names its stage. Each Liberty corner gets an openroad
+# session of its own. Parasitics come from NAME_CORNER.spef beside the source
+# database where it exists, and from the placement otherwise.
+FEED_VIEW_SOURCE ?= detail_place
+FEED_VIEW_INPUTS  = $(FEED_BUILD)/$(FEED_VIEW_SOURCE).odb \
+                    $(wildcard $(FEED_BUILD)/$(FEED_VIEW_SOURCE)_*.spef) \
+                    $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/views.tcl \
+                    constraints/arb_feed.sdc constraints/arb_feed_views.sdc
+
+feed-views: feed-$(subst _,-,$(FEED_VIEW_SOURCE))
+	$(call feed_stage,views,views/arb_feed_fast.lib,$(FEED_VIEW_INPUTS),\
+	  for view in lef slow fast; do \
+	    ARB_FEED_VIEW=$$view ARB_FEED_VIEW_SOURCE=$(FEED_VIEW_SOURCE) \
+	      $(FEED_OPENROAD) $(FEED_FLOW)/views.tcl || exit 1; \
+	  done)
+
 # Short names used by CI and the top Makefile
 feed-place-global: feed-global-place
 feed-place: feed-detail-place
@@ -125,3 +146,26 @@ feed-place: feed-detail-place
 feed-check: feed-detail-place
 	CHECK_DB=$(FEED_BUILD)/detail_place.odb \
 	  openroad -exit -no_init -no_splash -threads $(FEED_THREADS) scripts/check_floorplan.tcl
+
+# ==============================================================================
+# Layout picture
+# ==============================================================================
+
+# KLayout draws the placed database from a DEF and the LEF views, because
+# OpenROAD's own image writer needs a display.
+PYTHON_EXE     ?= python3
+ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
+LAYOUT_PICTURE  = $(PYTHON_EXE) scripts/layout_picture.py \
+                  --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+                  --layers $(ASAP7_DIR)/KLayout/asap7.lyp \
+                  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+WRITE_DEF       = openroad -exit -no_init -no_splash -threads 4
+
+FEED_PICTURE_LEFS = $(foreach tag,$(patsubst %VT,%,$(FEED_VT)),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                    $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
+
+feed-picture: feed-detail-place
+	@mkdir -p $(FEED_BUILD)/reports
+	printf 'read_db %s\nwrite_def %s\n' $(FEED_BUILD)/detail_place.odb $(FEED_BUILD)/reports/placed.def | $(WRITE_DEF)
+	$(LAYOUT_PICTURE) $(addprefix --lef ,$(FEED_PICTURE_LEFS)) \
+	  $(FEED_BUILD)/reports/placed.def $(FEED_BUILD)/reports/placed.png

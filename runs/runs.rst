@@ -47,6 +47,15 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - 0 (trial global route)
      - not run
      - die 333.1 x 342.1 um, 18,875 own cells
+   * - ``top_place_views`` (arb_top, partition views from ``feed_place_u2``)
+     - 6791848
+     - placement
+     - +86.5
+     - 0
+     - -18.8 (slow, ideal clocks)
+     - 0 (trial global route)
+     - not run
+     - die 373.0 x 369.6 um, top cells 11.8% of the free area
    * - ``bench_workload_1`` (arb_top bench, workload run)
      - 9c30cb4
      - RTL simulation
@@ -67,3 +76,7 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - PASS, 0.9836 per cycle, latency 12 cycles
 
 Records of the runs are in ``feed_place.rst`` and ``bench_wake.rst``.
+
+The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
+by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)
+from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.

@@ -13,8 +13,9 @@ export DESIGN_NICKNAME  = arb_top
 # ==============================================================================
 
 # The feed partition is a hardened block here. Its LEF and Liberty come from
-# the partition flow, and FEED_VIEWS points elsewhere only for estimates. Its
-# RTL is read whole, because the front end elaborates a black box's body.
+# the partition flow, and FEED_VIEWS is empty where the top runs without
+# them. Its RTL is read whole, because the front end elaborates a black box's
+# body.
 export FEED_VIEWS      ?= $(PROJECT_DIR)/build/arb_feed/views
 export FEED_RTL        ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/feed/*.sv))
 
@@ -45,7 +46,7 @@ export ADDER_MAP_FILE         =
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                           $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                           $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
-                          $(FEED_VIEWS)/arb_feed.lef
+                          $(if $(FEED_VIEWS),$(FEED_VIEWS)/arb_feed.lef)
 export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib

@@ -52,11 +52,18 @@ set site_width   0.054
 set row_height   0.270
 set margin       2.160
 set spine_min    45.0
-set channel      10.0
+set channel_max  10.0
 set fifo_gap     0.540
 set strip_gap    2.0
 set merge_band   20.0
 set macro_halo   2.0
+
+# The partition's signal pins stand on its own M5 tracks, so an east
+# partition lies on the top's tracks only at a whole number of M5 pitches
+# from the west one. The channel is the widest such gap up to its limit.
+set m5_pitch 0.048
+set channel  [expr {floor(($margin + $feed_width + $channel_max) / $m5_pitch + 1e-6) * $m5_pitch
+                    - $margin - $feed_width}]
 
 set core_width  [expr {2 * $feed_width + $channel + $strip_gap + $fifo_width + $merge_band}]
 set core_height [expr {max(2 * $feed_height + $spine_min, 4 * $fifo_height + 3 * $fifo_gap)}]
@@ -84,7 +91,8 @@ set spine_y0  [expr {$core_y0 + $feed_height}]
 set spine_y1  $north_y
 set channel_x [expr {$core_x0 + $feed_width + $channel / 2}]
 
-puts [format "die %.3f x %.3f um, spine %.3f um" $die_width $die_height [expr {$spine_y1 - $spine_y0}]]
+puts [format "die %.3f x %.3f um, partition %.3f x %.3f um, spine %.3f um, channel %.3f um" \
+    $die_width $die_height $feed_width $feed_height [expr {$spine_y1 - $spine_y0}] $channel]
 
 # ==============================================================================
 # Partitions
@@ -108,6 +116,29 @@ foreach {name column row orientation} $feed_places {
     }
     place_macro -macro_name $name -orientation $orientation \
         -location [list [set ${column}_x] [set ${row}_y]]
+
+    # place_macro snaps a block onto the tracks of its pins, which would
+    # change the channel and the spine.
+    set box [$inst getBBox]
+    set shift [expr {abs([microns [$box xMin]] - [set ${column}_x]) + abs([microns [$box yMin]] - [set ${row}_y])}]
+    if {$shift > 0.0005} {
+        error [format "partition %s moved %.3f um off its place" $name $shift]
+    }
+}
+
+# Every signal pin of every placement must be centred on an M5 track.
+set m5_offset [ord::microns_to_dbu 0.012]
+set m5_step   [ord::microns_to_dbu $m5_pitch]
+foreach inst $feeds {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {(([$box xMin] + [$box xMax]) / 2 - $m5_offset) % $m5_step != 0} {
+            error "pin [$inst getName]/[[$iterm getMTerm] getName] is off the M5 tracks"
+        }
+    }
 }
 
 # ==============================================================================
@@ -158,20 +189,36 @@ place_macro -macro_name [$log_inst getName] -orientation MY -location [list $log
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The channel between the columns is kept plain, so its rows are removed.
-set channel_x0 [expr {$west_x + $feed_width}]
-set channel_x1 $east_x
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[microns [$box xMin]] >= $channel_x0 && [microns [$box xMax]] <= $channel_x1} {
-        odb::dbRow_destroy $row
-    }
-}
-
 tapcell \
     -distance       25 \
     -tapcell_master $::env(TAP_CELL_NAME) \
     -endcap_master  $::env(TAP_CELL_NAME)
+
+# The channel between the columns is kept plain. tapcell cuts the rows again
+# and leaves short pieces in the channel beside the spine, so the channel's
+# rows and their taps are removed once the taps are in.
+set channel_x0 [ord::microns_to_dbu [expr {$west_x + $feed_width}]]
+set channel_x1 [ord::microns_to_dbu $east_x]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) &&
+        [$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1} {
+        odb::dbInst_destroy $inst
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# Global placement ignores missing rows, and cells that it leaves in the
+# channel were legalized up to 160 um away. Hard blockages keep them out.
+foreach {y0 y1} [list $core_y0 $spine_y0 $spine_y1 $core_y1] {
+    odb::dbBlockage_create $block $channel_x0 [ord::microns_to_dbu $y0] \
+        $channel_x1 [ord::microns_to_dbu $y1]
+}
 
 # ==============================================================================
 # Pins
