@@ -3,10 +3,7 @@
   "files": [
     "rtl/common/sram_256x128.sv",
     "rtl/common/sram_256x64.sv",
-    "rtl/common/sram_256x32.sv",
     "rtl/common/clock_gate.sv",
-    "rtl/common/sync_cell.sv",
-    "rtl/common/clock_divider.sv",
     "rtl/feed/desc_queue.sv",
     "rtl/feed/seq_arbiter.sv",
     "rtl/feed/line_parser.sv",
@@ -32,6 +29,9 @@
   "bench": {
     "top": "arb_top_tb",
     "files": [
+      "rtl/common/sram_256x32.sv",
+      "rtl/common/sync_cell.sv",
+      "rtl/common/clock_divider.sv",
       "rtl/top/line_station.sv",
       "rtl/top/link_station.sv",
       "rtl/top/stage_fifo.sv",
@@ -50,14 +50,26 @@
     "seconds": 40,
     "instance": "dut.u_feed0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=drain",
+      "+test=blocks19",
+      "+test=skew",
+      "+test=recovery",
+      "+test=blocking",
+      "+test=gaps",
+      "+test=malformed",
+      "+test=stalls",
+      "+test=registers",
+      "+test=resets",
+      "+test=wrap"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/arb_ref_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {

@@ -56,7 +56,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=drain",
+      "+test=blocks19",
+      "+test=skew",
+      "+test=recovery",
+      "+test=blocking",
+      "+test=gaps",
+      "+test=malformed",
+      "+test=stalls",
+      "+test=registers",
+      "+test=resets",
+      "+test=wrap"
     ]
   },
   "spec": "doc/interface.rst",

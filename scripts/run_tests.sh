@@ -8,48 +8,67 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
-# Step runner
+# Step runner: the result goes to a file, so that steps can run side by side
 step() {
   local name=$1
   shift
   local log=$out/$name.log
   local start=$SECONDS
-  echo "=== $name"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "    pass ($((SECONDS - start)) s)"
+    echo "pass $((SECONDS - start))" >"$out/$name.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "    FAIL ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 30 "$log" | sed 's/^/    | /'
+    echo "FAIL $((SECONDS - start))" >"$out/$name.result"
   fi
 }
 
+# A chain of steps stops at its first failure
+chain() {
+  local name
+  for name in "$@"; do
+    step "$name" ${commands[$name]}
+    grep -q '^pass' "$out/$name.result" || return 0
+  done
+}
 
-# Function checks of both levels
-for level in arb_feed arb_top; do
-  step "${level}_function" signoff run signoff/$level.toml --only lock,design,bench,mutants --out $out/${level}_function -j 4
+declare -A commands=(
+  [arb_feed_function]="signoff run signoff/arb_feed.toml --only lock,design,bench,mutants --out $out/arb_feed_function -j 4"
+  [arb_top_function]="signoff run signoff/arb_top.toml --only lock,design,bench,mutants --out $out/arb_top_function -j 4"
+  [arb_feed_flow]="make feed-global-place"
+  [arb_feed_early]="signoff run signoff/arb_feed.toml --early build/arb_feed/global_place.odb --out $out/arb_feed_early"
+  [arb_feed_floorplan]="openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl"
+  [arb_top_synth]="make top-synth TOP_FEED_VIEWS=none"
+  [arb_top_early]="signoff run signoff/arb_top.toml --early build/arb_top/synth/arb_top.v --out $out/arb_top_early"
+)
+order=(arb_feed_function arb_top_function arb_feed_flow arb_feed_early arb_feed_floorplan arb_top_synth arb_top_early)
+rm -f "$out"/*.result
+
+# Function checks of both levels beside the partition flow and the top
+chain arb_feed_function &
+chain arb_top_function &
+chain arb_feed_flow arb_feed_early arb_feed_floorplan &
+chain arb_top_synth arb_top_early &
+wait
+
+# Summary
+passed=0
+failed=0
+for name in "${order[@]}"; do
+  if [ ! -f "$out/$name.result" ]; then
+    echo "not run  $name (an earlier step of its chain failed)"
+    failed=$((failed + 1))
+    continue
+  fi
+  read -r verdict seconds <"$out/$name.result"
+  echo "$verdict  $name ($seconds s)"
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 30 "$out/$name.log" | sed 's/^/    | /'
+  fi
 done
 
-# Partition flow through global placement
-step arb_feed_flow make feed-global-place
-
-# Constraints and taps on the placed partition and the synthesized top
-step arb_feed_early signoff run signoff/arb_feed.toml --early build/arb_feed/global_place.odb --out $out/arb_feed_early
-step arb_top_synth make top-synth THREADS=4
-step arb_top_early signoff run signoff/arb_top.toml --early build/arb_top/synth/arb_top.v --out $out/arb_top_early
-
-# Floorplan and scan targets of the placed partition
-step arb_feed_floorplan openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
-
 echo
-if [ $failed -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -37,6 +37,10 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# The gap log's SRAM stands in the top-level testbench only
+[[macro]]
+name = "fakeram7_256x32"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

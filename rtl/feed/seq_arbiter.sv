@@ -955,7 +955,7 @@ module seq_arbiter #(
       gap_unit          <= declare_index;
       gap_seq           <= gap_base[47:0];
       gap_count         <= (gap_distance > 40'd2047) ? 11'd2047 : gap_distance[10:0];
-      gap_skipped       <= (gap_distance > 40'hFFFF_FFFF) ? 32'hFFFF_FFFF : gap_distance[31:0];
+      gap_skipped       <= gap_distance[31:0];
       gap_declared_unit <= declare_index;
     end
   end
