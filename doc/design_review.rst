@@ -32,7 +32,7 @@ is a run of the top-level testbench.
      - While no head can be resolved, the arbiter searches each queue
        beyond its head, emits a found entry out of order and marks it in a
        consumed bitmap. A gap is declared only after a complete search pass.
-     - pending
+     - ``test=blocking``, and the protocol model ``arb_messages``
    * - 2
      - Dropped messages never free buffer space, so the lagging line's
        buffer fills in about 1,024 cycles. Freeing at drop time lets the
@@ -40,7 +40,7 @@ is a run of the top-level testbench.
      - S
      - Space is freed in queue order as the head passes entries, never past
        the first word of the oldest emitted message not yet read.
-     - pending
+     - ``test=recovery`` (lines in step, then a loss on A)
    * - 3
      - The first beat after an idle period is lost because the root gate
        opens one edge late, and a register access to an idle partition
@@ -48,25 +48,25 @@ is a run of the top-level testbench.
      - S
      - Two line stations with ``wake`` from the first, register accesses
        raise ``wake`` two cycles ahead, 14-cycle latency for every feed.
-     - pending
+     - ``test=registers`` and ``test=workload`` (lone packets after idle periods); run record ``bench_wake``
    * - 4
      - A header of a 64-bit sequence, a 64-bit timestamp, unit and length
        is 141 bits.
      - S
      - A 48-bit timestamp, 4-bit unit and 12-bit length, no sideband.
-     - pending
+     - every run: the scoreboard checks every header field
    * - 5
      - Word-aligned records of 19-byte blocks need 1.24 words per cycle on a
        one-word lane, so the queues overflow.
      - S
      - Records packed in 32-bit slots with zero padding slots.
-     - pending
+     - ``test=blocks19``
    * - 6
      - A partition reset while its gate is closed leaves its gated flops
        unreset.
      - S
      - The gate is held open during reset and one cycle after.
-     - pending
+     - ``test=resets``
    * - 7
      - The AXI4-Lite reset is sampled by a stopped clock, and a late
        response is returned to the next read.
@@ -74,7 +74,7 @@ is a run of the top-level testbench.
      - The reset is synchronized on ``clk``, combined with the core reset,
        stretched, and the address readies stay low until the register bus
        is idle.
-     - pending
+     - ``test=resets``
    * - 8
      - In shift, shifted reset bits clear the divider and remove edges of
        ``axil_clk``.
@@ -86,17 +86,17 @@ is a run of the top-level testbench.
      - M
      - Tolerance stated as a function of block size (design plan,
        section 4.1).
-     - pending
+     - ``test=skew``
    * - 10
      - The staging SRAMs add no host-stall tolerance above half load.
      - M
      - Tolerance and recovery stated (design plan, section 4.2).
-     - pending
+     - ``test=stalls``
    * - 11
      - 64-block packets cannot show one message per cycle.
      - M
      - A drain run, and a workload of the largest accepted packets.
-     - pending
+     - ``test=drain`` and ``test=workload``
    * - 12
      - One IR source point per bump reads 2.7% at the top.
      - M
@@ -109,31 +109,31 @@ is a run of the top-level testbench.
      - S
      - After a stall the FIFO refuses input and drains its SRAM every cycle
        until empty, then returns to the bypass.
-     - pending
+     - ``test=stalls`` (short stalls at full load)
    * - R2
      - On expiry the expected sequence moves to the lowest sequence seen at
        a head, skipping messages that wait behind the other line's head.
      - S
      - Waiting means queued on either line, and the expected sequence moves
        to the lowest queued sequence of the unit found by the search.
-     - pending
+     - ``test=blocking``, and the protocol model ``arb_messages``
    * - R3
      - A core reset alone forgets an accepted AXI4-Lite access, and an idle
        slave keeps ``axil_awready`` high while its clock restarts.
      - S
      - Readies forced low during the slave's reset, accepted accesses kept
        in flags that only ``axil_rst_n`` clears and answered with SLVERR.
-     - pending
+     - ``test=resets``
    * - R4
      - The partition clock stops while a gap event waits for acceptance, so
        the event is logged again and again.
      - S
      - The root gate stays open while a gap event is pending.
-     - pending
+     - ``test=gaps`` (all four feeds expire together)
    * - R5
      - A header with the sequence in its first 32-bit word makes a host
        take its length from the sequence and skip a zero word as padding.
      - S
      - Length and unit in header bits 31:0, records filled from bit 0 in
        AXI4-Stream byte order.
-     - pending
+     - every run: the scoreboard reads each lane as a host would

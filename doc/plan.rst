@@ -371,11 +371,33 @@ The columns are separated by a plain channel of at most 10 um. The top routes
 to M7, which is vertical, so no net crosses a partition east to west, and
 every net between partitions and the edges runs in the spine.
 
+The die is 373.0 x 369.6 um, sized from the partition's abstract (160.0 x
+160.1 um) as two partitions and the 9.97 um channel across, with the
+staging FIFO column and the merge band to the east, and two partitions and
+the 45.1 um spine high. The four staging FIFO SRAMs stand in one column in
+the east strip, mirrored so that their pins face the merge. The top's own
+cells fill 11.8% of the area left between the partitions and SRAMs, so the
+die is set by the partitions and the FIFO column, not by the top's logic.
+The top's pins are counted below.
+
+==============  ======  ==========  ===============================
+Side            Pins    Layers      Span
+==============  ======  ==========  ===============================
+west (lines)    592     M4, M6      44.1 um at the height of the
+                                    spine
+east (host)     578     M4, M6      four groups of one lane each,
+                                    beside its FIFO
+south           186     M7          30.8 um centred on the channel
+==============  ======  ==========  ===============================
+
 8.2 Partition
 -------------------------------------------------------------------------------
 
 The partition is a rectangle at 54% starting utilization (cells and macros
-over the core). Its six SRAMs stand in one row along the north edge, away
+over the core), measured on the synthesized netlist before scan, which gives
+a core of 155.7 x 155.8 um at two units. Scan flops, taps, port buffers and
+repair add about 4 points. Its six SRAMs stand in one row along the north
+edge, away
 from the pins: line A's two banks and its queue in the west half, line B's in
 the east half. Each pair's pins face a shared logic channel. The logic band
 between the SRAM row and the south edge holds the parsers at the west, the
@@ -469,4 +491,30 @@ in buffer order. Four counterexamples, found with one rule changed at a
 time, are repeated by the testbench: the two lines blocking each other (row
 1), the gap target (row R2), the free pointer in emission order, and a
 matching descriptor written behind a finished pass.
+
+
+12. Trial synthesis and sizing
+===============================================================================
+
+The cells of each level were counted at its first synthesis, with the kit's
+LVT, RVT and SLVT cells and flops mapped to scan-capable masters. The counts
+are listed below.
+
+===================================  ========  =========  ==============
+Level                                Estimate  Ceiling    Measured
+===================================  ========  =========  ==============
+partition, NUM_UNITS 4               22,000    44,000     52,050
+partition, NUM_UNITS 2               22,000    44,000     45,745
+top's own logic                      12,000    24,000     18,875
+===================================  ========  =========  ==============
+
+Each sequence unit costs about 2,700 cells, so ``NUM_UNITS`` is set to 2,
+the setting nearest the partition estimate. Even so the partition is twice
+the estimate and above the ceiling. Most of the difference lies in the
+registers that the plan itself requires (the two-stage line and relay
+stations, the head stages, the 8-entry egress command queue, the bank
+holding registers and the 128-bit datapaths), and in inverters, because the
+only scan-capable flop has an inverted output. The top's own logic is over
+its estimate for the same reasons (6,490 flops, of which 2,064 are in relay
+stations).
 
