@@ -91,3 +91,12 @@ set_output_delay {*}$core -min 0   $gap_outputs
 set control_inputs [get_ports {wake rst_n}]
 set_input_delay {*}$core -max 150 $control_inputs
 set_input_delay {*}$core -min 0   $control_inputs
+
+# Scan ports
+# They carry no data while scan_en is low, and take the budget of the other
+# ports so that no input is left without a delay.
+set_input_delay  {*}$core -max 150 [get_ports scan_in*]
+set_input_delay  {*}$core -min 0   [get_ports scan_in*]
+set_output_delay {*}$core -max 150 [get_ports scan_out*]
+set_output_delay {*}$core -min 0   [get_ports scan_out*]
+

@@ -56,6 +56,15 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - 0 (trial global route)
      - not run
      - die 373.0 x 369.6 um, top cells 11.8% of the free area
+   * - ``feed_place_guards`` (arb_feed, flow guards and scan port delays)
+     - this commit
+     - detailed placement
+     - +112.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 155.7 x 155.8 um; guards pass (record ``flow_guards``)
    * - ``bench_workload_1`` (arb_top bench, workload run)
      - 9c30cb4
      - RTL simulation
@@ -75,7 +84,8 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - -
      - PASS, 0.9836 per cycle, latency 12 cycles
 
-Records of the runs are in ``feed_place.rst`` and ``bench_wake.rst``.
+Records of the runs are in ``feed_place.rst``, ``bench_wake.rst`` and
+``flow_guards.rst``.
 
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)

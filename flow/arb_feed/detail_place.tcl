@@ -11,4 +11,11 @@ optimize_mirroring
 check_placement -verbose
 
 report_stage_timing detail_place
+
+# Guards, with the supply nets traced through the rails now that cells sit
+# on rows
+global_connect
+check_macros
+check_supplies 1
+check_constrained
 save_stage detail_place

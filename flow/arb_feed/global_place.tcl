@@ -22,4 +22,10 @@ repair_design
 # Functional mode again for the report
 set_case_analysis 0 [get_ports scan_en]
 report_stage_timing global_place
+
+# Guards: new buffers join the supplies, and nothing is left unconstrained
+global_connect
+check_macros
+check_supplies
+check_constrained
 save_stage global_place

@@ -78,9 +78,11 @@ proc save_stage {stage} {
 # Timing
 # ==============================================================================
 
+source flow/arb_feed/flow_checks.tcl
+
 proc read_timing_setup {} {
   global sdc_file platform_dir
-  read_sdc $sdc_file
+  read_sdc_strictly $sdc_file
   source $platform_dir/setRC.tcl
   set_dont_use $::env(ARB_FEED_DONT_USE)
 }
