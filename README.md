@@ -19,7 +19,8 @@ below them and all 488 signal pins on the south edge.
 The design is not signed off. The RTL of both levels is complete at full
 size and passes its testbench. The partition is placed on its floorplan at
 1.0 GHz. The clock trees, routing, GDS and the whole sign-off run are not
-done yet. The figures below come from commit 6791848 and later, as named.
+done yet. Each figure below names its run in `runs/runs.rst`, which gives
+the commit of the sources it read.
 
 ## Targets and results
 
@@ -38,7 +39,7 @@ estimates too.
 | partition cells | 22,000 estimate, 44,000 ceiling | 45,745 at NUM_UNITS 2 | `feed_place_u2` |
 | top's own cells | 12,000 estimate, 24,000 ceiling | 18,875 | `top_place_estimate` |
 | top setup, placed with the partition views | WNS at least -50 ps | +86.5 ps, TNS 0 | `top_place_views` |
-| partition setup, placed, 1.0 GHz | WNS at least -50 ps | +76.4 ps, TNS 0 | `feed_place_u2` |
+| partition setup, placed, 1.0 GHz | WNS at least -50 ps | +112.1 ps, TNS 0 | `feed_place_guards` |
 | partition starting utilization | 54% | 54.0% | `feed_place_u2` |
 | flops behind clock gates | at least 90% | 93.9% (top), 98% (partition, root gate aside) | synthesis |
 | hold, skew, insertion, IR drop, idle power, SLVT share | see `doc/plan.rst` | not yet measured | |
@@ -73,9 +74,16 @@ package `rumur`).
 
 ## Open items
 
-Each open item of the sign-off stands in `signoff/pending`. Beyond those:
+Each open item of the sign-off stands in `signoff/pending`: so far the
+mutant bars of both levels (17 and 23 of 30 caught, against 26). The whole
+sign-off run has not been made at either level. Beyond those:
 
 - No NUM_UNITS setting brings the partition near the 22,000-cell estimate:
   2 units give 43,137 cells at the first synthesis and 45,745 now.
 - A true gap at full load in a single-unit feed costs the messages that
   arrive once the queues are full (`doc/plan.rst`, section 4.2).
+- Two counterexamples of the protocol models (the free pointer in emission
+  order, and a matching descriptor written behind a finished search pass)
+  are not yet repeated by the testbench. The second was checked on the
+  arbiter alone by a unit bench that is not part of the project.
+
