@@ -90,3 +90,10 @@ Records of the runs are in ``feed_place.rst``, ``bench_wake.rst`` and
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)
 from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.
+
+The continuous-integration checks were rehearsed on a clean clone with an
+empty home folder (``bash .ci/run``): all seven steps passed in about 18
+minutes, the top's function checks (1,045 s, of which mutants 1,043 s) being
+the longest. The mutant draws caught 18 of 30 (partition) and 24 of 30 (top)
+over all modules, and passed the control bars.
+

@@ -75,7 +75,7 @@ package `rumur`).
 ## Open items
 
 Each open item of the sign-off stands in `signoff/pending`: so far the
-mutant bars of both levels (17 and 23 of 30 caught, against 26). The whole
+mutant bars of both levels (18 and 24 of 30 caught, against 26, in the CI rehearsal of the landing commit). The whole
 sign-off run has not been made at either level. Beyond those:
 
 - No NUM_UNITS setting brings the partition near the 22,000-cell estimate:
