@@ -57,7 +57,7 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - not run
      - die 373.0 x 369.6 um, top cells 11.8% of the free area
    * - ``feed_place_guards`` (arb_feed, flow guards and scan port delays)
-     - this commit
+     - 1f258f6
      - detailed placement
      - +112.1
      - 0
