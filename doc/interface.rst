@@ -479,6 +479,11 @@ Offset   Name                    Type  Reset    Function
 0x40u
 =======  ======================  ====  =======  ===============================
 
+``GAP_MESSAGES`` adds each gap's full count of skipped sequences modulo
+2^32. A packet whose messages were partly lost to ``OVERFLOW`` still counts
+in ``PACKETS`` when it has no format fault. Bits that a register does not
+define read as zero.
+
 A write to ``EXPECTED_LO`` is held in a staging register, and a write to
 ``EXPECTED_HI`` loads E[u] with both halves at once. Software sets E[u] while
 the unit is disabled and then enables it. Registers of units at or above
