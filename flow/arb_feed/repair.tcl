@@ -19,6 +19,12 @@ report_clock_skew -digits 1
 repair_clock_nets
 detailed_placement
 
+# Placement's buffering left single buffers with up to 118 loads packed in a
+# few microns. The router joins such pins in chains on M1 and M2, whose
+# resistance put 112 ps of wire delay and a 0.34 ns slew at FF behind a
+# BUFx24 whose own output slew was 19 ps (feed_signoff_6); the estimates of
+# global route do not show it. A fanout bound splits these nets before routing.
+set_max_fanout 32 [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
