@@ -7,7 +7,7 @@ FEED_RTL    ?= $(sort $(wildcard rtl/feed/*.sv))
 TOP_THREADS := 4
 
 # Detailed routing alone takes more threads.
-TOP_ROUTE_THREADS := 6
+TOP_ROUTE_THREADS := 12
 
 # Partition views
 # With real, the layout stages read the partition's own abstract and Liberty

@@ -134,4 +134,13 @@ proc propagated_clock_settings {} {
     # fast corner alone.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks axil_clk]
     set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks clk]
+
+    # The same mixing times axil_clk against itself: its capture edge takes
+    # the slow latency to the divider and the launch the fast one, so that a
+    # scan path between two neighbouring axil_clk flops read -21.6 ps with
+    # 213 ps of reconvergence pessimism (top_trial_10), and the tree stage's
+    # hold repair spent its buffer limit there. These paths too are repaired
+    # in the ECO's hold session, which loads the fast corner alone and does
+    # not read these settings; sign-off checks them as constrained.
+    set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks axil_clk]
 }

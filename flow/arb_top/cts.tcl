@@ -483,10 +483,20 @@ proc delay_tree {net taken} {
 }
 
 # Delays start below the root, so that the divider stays early.
+#
+# The target is the latest top flop, less half a delay step, and not above
+# the insertion goal. Aimed at the partitions' mean register arrival, the
+# delays left the flops that the tree reaches last (the host merge at the
+# east edge, 570 to 588 ps) 140 ps after the earliest delayed ones, and hold
+# repair at global route then took 3,100 endpoints and did not finish in an
+# hour (top_route_8). Nothing is delayed past a flop that already arrives
+# late, and the partitions follow through the trunk below.
+set insertion_goal 590.0
 set delay_master BUFx4_ASAP7_75t_L
 set delay_step   25.0
 set added        0
-lassign [clock_arrivals] mean low high target
+lassign [clock_arrivals] mean low high -
+set target [expr {min($high, $insertion_goal) - $delay_step / 2}]
 puts [format "cts: delay target %.1f ps, top flops %.1f ps (%.1f to %.1f)" $target $mean $low $high]
 set allowed   [dict create]
 set own_flops [dict create]
@@ -499,15 +509,20 @@ foreach net [clock_children $root_net] {
 puts "cts: $added delay buffers in the register tree"
 
 # What remains is trimmed at the trunk's head or ahead of the register tree.
-# Each buffer moves one side by about 25 ps, so the loop stops within 12 ps
-# or once the difference changes sign.
+# Each buffer moves one side by about 25 ps, so the loop stops within 12 ps,
+# once the difference changes sign, or where the partitions' latest register
+# would pass the insertion goal.
 set previous 0.0
 for {set round 0} {$round < 40} {incr round} {
     lassign [clock_arrivals] mean low high feed_arrival
+    lassign [dict get [clock_figures] feed] - - feed_low feed_high
     set difference [expr {$mean - $feed_arrival}]
-    puts [format "cts: balance round %d, top flops %.1f ps (%.1f to %.1f), partition registers %.1f ps" \
-        $round $mean $low $high $feed_arrival]
+    puts [format "cts: balance round %d, top flops %.1f ps (%.1f to %.1f), partition registers %.1f ps (%.1f to %.1f)" \
+        $round $mean $low $high $feed_arrival $feed_low $feed_high]
     if {abs($difference) < 12.0 || $difference * $previous < 0} {
+        break
+    }
+    if {$difference > 0 && $feed_high + $delay_step > $insertion_goal} {
         break
     }
     set previous $difference
@@ -534,6 +549,79 @@ for {set round 0} {$round < 40} {incr round} {
         set register_tree_inputs [list [$buffer findITerm A]]
     }
     incr added
+}
+detailed_placement
+
+# ==============================================================================
+# SRAM clock lead
+# ==============================================================================
+
+# The SRAM inputs need 50 ps of hold, and with the SRAMs on their leaf the
+# tree stage left 365 of its 1,229 hold misses on their data inputs (worst
+# -34.0 ps, top_trial_11). As in the partition, each SRAM clock is brought to
+# between 30 and 45 ps ahead of the top flops' mean: a buffer of its own
+# drives the pin, and its input moves up the leaf's buffer chain, so that the
+# SRAM's pin load stays off the chain (hung on it directly, it made the
+# chain's later flops 40 ps late, top_trial_12). Delay buffers beside the pin
+# make up a lead beyond 45 ps. A point is taken only if its driver stands
+# within 40 um of the pin, so that no SRAM hangs on a long tree net. The read
+# data keeps a cycle less 45 ps.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+estimate_parasitics -placement
+lassign [clock_arrivals] mean - - -
+foreach pin $sram_pins {
+    set inst_name [[$pin getInst] getName]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set name clk_sram_$added
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins $inst_name/clk] \
+        -location [list [microns $pin_x] [microns $pin_y]] -buffer_name $name -net_name ${name}_net
+    incr added
+    set own [net_driver [$pin getNet]]
+    set own_input [$own findITerm A]
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $inst_name/clk] arrival_max_rise]
+    set steps 0
+    while {$arrival > $mean - 30.0 && $steps < 12} {
+        set driver [net_driver [$own_input getNet]]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        set up_driver [net_driver $upstream]
+        if {$up_driver eq "NULL"} {
+            break
+        }
+        lassign [$up_driver getLocation] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > [dbu 40.0]} {
+            break
+        }
+        $own_input disconnect
+        $own_input connect $upstream
+        incr steps
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $inst_name/clk] arrival_max_rise]
+    }
+    set added_here 0
+    while {$arrival < $mean - 45.0 && $added_here < 6} {
+        set name clk_sram_delay_$added
+        insert_buffer -buffer_cell $delay_master -load_pins [get_pins $inst_name/clk] \
+            -location [list [microns $pin_x] [microns $pin_y]] -buffer_name $name -net_name ${name}_net
+        incr added
+        incr added_here
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $inst_name/clk] arrival_max_rise]
+    }
+    puts [format "cts: %s clock at %.1f ps, top flops' mean %.1f ps, %d levels up, %d delay buffers" \
+        $inst_name $arrival $mean $steps $added_here]
 }
 detailed_placement
 
