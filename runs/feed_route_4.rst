@@ -130,3 +130,26 @@ hold buffers at global route, 0 violations after detailed routing, setup
 +17.1 ps and hold +5.3 ps after routing, 50,786 cells with 4,943 hold
 buffers, and 204.2 ps to 310.4 ps from the pin to the registers in the slow
 view.
+
+5. Fanout bound before routing (feed_route_6)
+===============================================================================
+
+``feed_signoff_6`` on ``feed_route_5`` failed electrical alone: 26 pins at
+FF on the same net, worst ``_54164_/A`` at 0.3407 ns against 0.32 ns. Timed
+on the routed database with the final SPEF at FF, the net's driver, a BUFx24
+that placement's buffering inserted, has an output slew of 19 ps, while its
+118 loads (OA211, NAND2, AO21 and NOR2 inputs) in a box of 6 x 18 um see
+0.337 ns after 112 ps of wire delay on 12.4 fF of wire. The router joins so
+many pins in so small an area in chains on M1 and M2, and global route's
+estimates do not show the resistance, so a larger slew margin could not
+find it. 380 signal nets had more than 32 loads at the repair stage.
+
+The repair stage now sets a fanout bound of 32 before its first
+``repair_design`` (commit 94d74a2), and the partition was built again from
+that stage as ``feed_route_6``: 557 buffers in 380 nets, 3,520 hold buffers
+at the repair stage and 1,099 at global route, setup +5.6 ps and hold
++10.1 ps at global route, 0 violations after detailed routing, and after
+routing setup +17.2 ps and hold +3.0 ps (extracted, both modes), with the
+ECO making no change. The partition has 51,771 cells, 5,113 of them hold
+buffers, and 202.9 ps to 313.5 ps from the pin to the registers in the slow
+view. The rebuild from the repair stage took 67 minutes.

@@ -389,11 +389,56 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - -
      - -
      - 26 of 30 caught (86.7%); the survivors are the gap log's handshake in feed 0, feed 2's root gate held open, a reset write address in feed 0's egress and feed 2's heads_known (README, open items)
+   * - ``feed_route_6`` (arb_feed, rebuilt from the repair stage with a fanout bound of 32)
+     - 94d74a2
+     - GDS and views
+     - +17.2
+     - 0
+     - +3.0 (fast)
+     - 0
+     - 0 (router)
+     - 51,771 cells with 5,113 hold buffers, 557 fanout buffers in 380 nets; 202.9 to 313.5 ps in the slow view; 67 minutes from the repair stage (record ``feed_route_4``)
+   * - ``feed_signoff_7`` (arb_feed, whole ``signoff run --record -j 6``)
+     - 94d74a2
+     - sign-off
+     - +17.2
+     - 0
+     - +3.0 (FF)
+     - 0
+     - drc passes
+     - 25 checks pass, electrical among them (the 118-load net is split); fails clocks (port skew 50.87 ps against 50 ps at SS, 14 port registers) and ir (VDD 0.539% against 0.5%), and electrical on its pending row alone; about 45 minutes
+   * - ``top_trial_10`` (arb_top tree and global route, delay target at the latest flop)
+     - 94d74a2 with the tree change
+     - global route
+     - -79.4 (tree), -75.5 (global route)
+     - -0.35 ns (global route)
+     - -34.0 (tree, RSZ-0060), -23.5 (global route)
+     - -
+     - -
+     - top flops 513.3 to 581.2 ps, skew 108.9 ps at the tree stage; global-route repair done in about 25 minutes (record ``top_trial_10``)
+   * - ``top_trial_13`` (arb_top tree, SRAM clocks led by a buffer of their own)
+     - 5d6a14b
+     - tree
+     - -79.1
+     - -0.16 ns
+     - +4.3 (fast)
+     - -
+     - -
+     - 2,174 hold buffers, SRAM clocks 508.6 to 540.6 ps, clk insertion 584.4 ps, skew 108.7 ps (record ``top_trial_10``)
+   * - ``top_trial_14`` (clock gate of the host_tready enable moved to its leaves, outside the flow)
+     - 5d6a14b with ``flow/arb_top/late_gates.tcl``
+     - tree
+     - -26.7 (the gate's check)
+     - -
+     - +4.0 (fast)
+     - -
+     - -
+     - 33 gate copies; their enable net takes 115 ps; not taken into the flow (record ``top_trial_10``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
 ``top_route_2.rst``, ``top_route_4.rst``, ``top_route_6.rst``, ``feed_route_4.rst``,
-``top_trial_7.rst`` and ``top_route_7.rst``.
+``top_trial_7.rst``, ``top_route_7.rst`` and ``top_trial_10.rst``.
 
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)
