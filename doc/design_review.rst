@@ -331,9 +331,12 @@ pending list that holds its latest figure.
        sign-off against 0.32 ns, where the flow's extraction gives 0.316 ns
        at its worst corner (``feed_signoff_5``, ``feed_signoff_6``).
      - M
-     - A 20% slew margin at global route did not remove it. Splitting the
-       net needs a routed ECO of the partition and new views.
-     - open, pending row ``arb_feed:electrical``
+     - A 20% slew margin at global route did not remove it. The net's
+       driver has 19 ps of output slew, and the 118 loads in a box of
+       6 x 18 um see 112 ps of wire delay on M1 and M2, which global
+       route's estimates do not show. The repair stage sets a fanout bound
+       of 32 ahead of its buffering (557 buffers in 380 nets).
+     - ``feed_signoff_7`` (electrical passes); its new misses are C18
    * - C17
      - Routing only the ECO's touched nets, with every other wire kept,
        broke 531 nets in detailed routing and ended on signal 11
@@ -342,3 +345,35 @@ pending list that holds its latest figure.
      - The ECO's routing session removes every signal wire and routes the
        whole top again.
      - ``top_trial_7`` (full reroute, 0 violations)
+   * - C18
+     - After the partition's rebuild from the repair stage, 14 of 2,552 port
+       registers stand 50.87 ps from the port registers' mean clock arrival
+       at SS against 50 ps, and the static VDD drop reads 0.539% against
+       0.5% at a clock delay buffer of the ungated registers' chain
+       (``feed_signoff_7``), where ``feed_signoff_6`` passed both on the
+       same tree.
+     - M
+     - Not fixed: a leaf of its own for the late port registers and a
+       spread of the delay chain need the tree stage again and new views.
+     - open, pending rows ``arb_feed:clocks`` and ``arb_feed:ir``
+   * - C19
+     - The top's delay step aimed every flop at the partitions' mean
+       register arrival and could not lower the flops that the tree reaches
+       last, so the top's own flops spread over 140 ps and global-route hold
+       repair took 3,100 endpoints without ending (``top_route_8``).
+     - S
+     - The flops are delayed to the latest one within a 590 ps goal, the
+       trunk brings the partitions up within the same goal, and each SRAM
+       clock leads the flops by 30 to 45 ps through a buffer of its own
+       (``top_trial_10`` to ``top_trial_13``).
+     - ``top_route_10`` (tree stage: top flops 513.8 to 584.4 ps, hold
+       +4.3 ps; global route: hold -3.3 ps)
+   * - C20
+     - The host merge's output clock gate takes ``host_tready`` in its
+       enable, and with the input 550 ps after the flops' mean clock and the
+       gate clocked 230 ps before it, its check misses by 62 to 79 ps at SS.
+     - M
+     - Repair of the enable logic and copies of the gate at its leaves
+       (-26.7 ps, ``top_trial_14``) did not close it. The enable must be
+       taken off ``host_tready`` in the RTL.
+     - open, pending row ``arb_top:slack``

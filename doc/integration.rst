@@ -173,7 +173,7 @@ View        ``make handoff-check-feed``
 manifest    11 files match their sizes and hashes
 LEF         160.056 x 160.110 um, 488 signal pins, VDD and VSS
 Liberty     490 pins and 738 arcs at each of SS, TT and FF
-netlist     50,786 instances, 8,749 scan flops, 8 chains driven
+netlist     51,777 instances, 8,749 scan flops, 8 chains driven
 SPEF        every loaded driver annotated, 579 drivers without load
 GDS         top cell ``arb_feed``, 34 layers, routing M1 to M6, extent equal
             to the die
@@ -284,23 +284,25 @@ ordinary synchronous paths.
 The insertion delay from the ``clk`` pin is limited to 600 ps to any
 ``clk`` sink and to 710 ps through the divider, and the spread of arrivals
 over the sinks of one clock across both levels to 100 ps. The last recorded
-figures (``make metrics`` on ``top_route_6`` with ``feed_route_3``, at SS)
-are listed below.
+figures (``make metrics`` on ``top_route_10`` with ``feed_route_6``, flat,
+with each copy's parasitics) are listed below.
 
-============================  ==========  ============================
-Figure                        Limit       ``top_route_6``
-============================  ==========  ============================
-``clk`` insertion             600 ps      651.7 ps
-``axil_clk`` insertion        710 ps      550.5 ps
-``clk`` spread                100 ps      507.1 ps (SS), 311.4 ps (FF)
-``axil_clk`` spread           100 ps      88.1 ps
-============================  ==========  ============================
+============================  ==========  ==========================================
+Figure                        Limit       ``top_route_10``
+============================  ==========  ==========================================
+``clk`` insertion             600 ps      660.4 ps (SS)
+``axil_clk`` insertion        710 ps      678.1 ps (SS)
+``clk`` spread                100 ps      100.6 ps (SS), 88.5 ps (FF)
+``axil_clk`` spread           100 ps      101.9 ps (SS), 60.4 ps (FF)
+divider flop                  -           169.8 ps early, 192.0 ps late (SS)
+============================  ==========  ==========================================
 
-The ``clk`` spread of that run includes the divider flop, which was clocked
-at the root about 430 ps ahead of every other ``clk`` flop. The plan now
-counts that flop as a clock source, not a sink, and splits the 600 ps as
-220 ps of trunk, 330 ps inside the partition and 50 ps of margin. No routed
-run has been made with that split yet.
+The divider flop is a clock source, not a ``clk`` sink, and is reported on
+its own line. The top's flops are delayed up to the latest of them and the
+trunk brings the partitions' registers up to them, so the trunk takes about
+325 ps to the partition pins, more than the plan's 220 ps share. The
+insertion misses 600 ps and the spread misses 100 ps at SS; both are open
+(design plan, 'Clocks').
 
 
 4. Resets
@@ -352,18 +354,20 @@ them.
 =========  ===============  ===========================================  ==============
 Chain      Clock            Path                                         Flops
 =========  ===============  ===========================================  ==============
-0 to 7     ``clk``          ``scan_in[k]``, chain k of ``u_feed0`` to    5,171 to 5,176
-                            ``u_feed3`` and a share of the top's own     (``top_route``)
+0 to 7     ``clk``          ``scan_in[k]``, chain k of ``u_feed0`` to    5,154 to 5,194
+                            ``u_feed3`` and a share of the top's own     (``top_route_10``)
                             ``clk`` flops, ``scan_out[k]``
 8          ``axil_clk``     ``scan_in[8]``, the top's ``axil_clk``       92
-                            flops, ``scan_out[8]``                       (``top_route_2``)
+                            flops, ``scan_out[8]``                       (``top_route_10``)
 k of a     ``clk``          chain k of one partition                     1,093 or 1,094
 partition                                                                (``feed_route``)
 =========  ===============  ===========================================  ==============
 
 The order of chains 0 to 7 above is that of the design plan under
-'Top-level chains'. The routed runs recorded so far put the top's flops at
-the head of each chain instead, with 798 to 800 top flops a chain.
+'Top-level chains': each runs through the four partitions first and ends on
+798 of the top's own flops. ``make scan-flush-top`` on ``top_route_10``
+shifted every chain of the routed netlist with no mismatch (41,472 scan
+flops, all in chains).
 
 
 6. Power

@@ -286,7 +286,13 @@ that, not left to the tree builder's defaults, and is built as follows:
 * clusters sized so that no clock pin sees more than 60 ps of slew at TT,
 * the root gate placed beside the clock pin.
 
-No routed run has been made with this split yet.
+The partition's tree met its share: 202.9 to 313.5 ps from the clock pin
+in the slow view of ``feed_route_6``. The top's trunk took about 325 ps to
+the partition pins in ``top_route_10``, because it delays the partitions
+to the top's own flops (6.3), and flat timing read 660.4 ps of insertion at
+SS. The tree stage had estimated 585.5 ps: extracted, every top arrival is
+about 60 ps later, and the root buffer at the channel's foot alone takes
+157.7 ps at SS in sign-off.
 
 6.3 Skew
 -------------------------------------------------------------------------------
@@ -294,9 +300,23 @@ No routed run has been made with this split yet.
 Skew is the spread of clock arrival over the sinks of one clock (registers
 and SRAM clock pins) across both levels. It must stay within 100 ps for
 ``clk`` and for ``axil_clk``, at SS and at FF. The top's trunk is balanced
-against the partitions' internal latency as given by their timing views, so
-that top flops beside a partition are clocked at the partition's mean
-register arrival.
+against the partitions' internal latency as given by their timing views.
+The top's own flops cannot all be brought to the partitions' mean: the
+flops that the tree reaches last (the host merge at the east edge) arrive
+about 590 ps after the ``clk`` pin before any delay, and aimed at the mean
+the early flops stayed 140 ps ahead of them (``top_route_8``). The top's
+flops are therefore delayed up to the latest one, within an insertion goal
+of 590 ps, and the trunk then delays the partitions as far as their latest
+register stays within the same goal. The trunk then takes more than its
+220 ps share (272 ps at the tree stage of ``top_route_10``), which the
+partition's latency leaves room for. Each SRAM clock of the top leads its
+flops by 30 to 45 ps through a buffer of its own, as in the partition, so
+that its inputs meet their 50 ps of hold with few buffers.
+
+The partition's own sinks spread over about 100 ps at SS (202.9 to 313.5 ps
+from the clock pin in the slow view of ``feed_route_6``, the SRAMs led on
+purpose), so the spread across both levels cannot fall below that of one
+partition, and the 100 ps limit leaves no room for the top.
 
 6.4 Divided clock
 -------------------------------------------------------------------------------

@@ -434,18 +434,45 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - -
      - -
      - 33 gate copies; their enable net takes 115 ps; not taken into the flow (record ``top_trial_10``)
+   * - ``top_route_10`` (arb_top on ``feed_route_6``, balanced tree, to GDS)
+     - 5d6a14b
+     - GDS
+     - -74.4 (ECO, extracted)
+     - -0.56 ns
+     - -9.7 (fast, ECO)
+     - 0
+     - 0 (router)
+     - 30,840 cells; tree stage hold +4.3 ps with 2,182 buffers, global route -75.4 ps and -3.3 ps; 87 minutes from the floorplan (record ``top_route_10``)
+   * - ``top_signoff_6`` (arb_top, whole ``signoff run --record -j 12``)
+     - 5d6a14b
+     - sign-off
+     - -51.1
+     - -0.27 ns
+     - -22.5 (SS), -10.0 (FF)
+     - 0
+     - drc passes
+     - 23 checks pass, clocks, routing, drc, lvs, ir (2.123%) and power (279.75 mW) among them; equiv and rtl pass every item; crossings fails on the scan inputs (passes with them listed, ``--only crossings``); open slack, electrical (132 pins), levels (record ``top_route_10``)
+   * - ``metrics_10`` (own checks on ``top_route_10`` with ``feed_route_6``)
+     - 5d6a14b
+     - own checks
+     - -51.9 (flat)
+     - -2.73 ns
+     - -29.3 (SS), -12.6 (FF)
+     - -
+     - -
+     - clk insertion 660.4 ps, skew 100.6 ps (SS) and 88.5 ps (FF); IR 2.662% of both levels; gating 99.95% and 93.89%; SLVT 7.86% and 0%; scan flush of 9 chains passes (record ``top_route_10``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
 ``top_route_2.rst``, ``top_route_4.rst``, ``top_route_6.rst``, ``feed_route_4.rst``,
-``top_trial_7.rst``, ``top_route_7.rst`` and ``top_trial_10.rst``.
+``top_trial_7.rst``, ``top_route_7.rst``, ``top_trial_10.rst`` and ``top_route_10.rst``.
 
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)
 from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.
 ``arb_feed_routed.png`` and ``arb_top_routed.png`` come from
-``make feed-final-picture`` and ``make top-final-picture``, the latter from
-the final database of ``top_route_6``.
+``make feed-final-picture`` and ``make top-final-picture``, from the final
+databases of ``feed_route_6`` and ``top_route_10``.
 
 The continuous-integration checks were rehearsed again on a clean clone at
 b1a25d3, with coverage in both function steps: all seven steps passed in

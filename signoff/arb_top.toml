@@ -994,3 +994,16 @@ scheme = "reset"
 from   = ["axil_rst_n"]
 to     = ["u_clock_reset.u_axil_sync.stage1_reg"]
 reason = "the AXI4-Lite reset is synchronized on clk, combined with the core reset and stretched"
+
+# Each top scan chain enters u_feed0 first, as the RTL connects it, so that
+# the scan inputs reach the partition's clock domain through its pin. The
+# functional mode bounds the port's wire without a clock (constraints, 'Scan
+# ports'), and the chain's first flop inside the partition takes the bit only
+# while scan_en is high, which the functional mode holds low. The shift mode
+# times the port against clk.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_feed0.scan_in"]
+modes  = ["func"]
+reason = "scan data, read by the partition's first chain flop only in shift mode; timed against clk in the shift mode"

@@ -10,7 +10,7 @@ all.
 
 ![Routed top](runs/arb_top_routed.png)
 
-The routed top of `top_route_6`, the last top routed to GDS: the four partitions in two rows, the spine
+The routed top of `top_route_10` (commit 5d6a14b): the four partitions in two rows, the spine
 between them with the line stations at the west edge, the staging FIFO SRAMs
 and the host merge in the east strip, and the plain channel between the
 columns with the south pins' buffers at its foot.
@@ -25,59 +25,59 @@ derate, so figures that rest on it are estimates. Each run is listed in
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| messages resolved per cycle, workload | at least 0.95 | 0.9836 | bench `test=workload` in `feed_signoff_6`, 01bbdad |
+| messages resolved per cycle, workload | at least 0.95 | 0.9836 | bench `test=workload` in `feed_signoff_7`, 94d74a2, and `top_signoff_6`, 5d6a14b |
 | keep-up ratio (resolved over offered) | at least 0.999 | 1.000 | same |
 | resolution with both queues full | at least 0.999 | 1.00 | bench `test=drain`, same |
 | latency, last line word to first host word | 22 cycles | 12 cycles | bench `test=workload`, same |
-| line and branch coverage | at least 90% | 99.9% and 99.5% (partition), 99.1% and 98.5% (top) | CI rehearsal at 01bbdad |
-| mutants caught | 26 of 30 | 26 (partition, `feed_signoff_6`), 26 (top, `tb_mut_26`) | 01bbdad, de3cab1 |
-| partition sign-off | SIGNOFF PASS | 27 checks pass; electrical fails on 26 slew pins at FF (0.3407 ns against 0.32 ns) | `feed_signoff_6`, 01bbdad |
-| partition setup and hold, routed (sign-off) | WNS at least 0 | +17.1 ps (SS), +5.3 ps (FF) | `feed_signoff_6`, 01bbdad |
-| partition die | at most 25,900 um2 | 25,627 um2 (160.06 x 160.11 um) | `feed_signoff_6` |
-| partition cells | 92,000 ceiling (46,000 planned) | 45,806 in synthesis, 50,786 routed with 4,943 hold buffers | `feed_signoff_6`, `feed_route_5` |
-| partition clock, pin to registers | at most 330 ps (SS) | 204.2 to 310.4 ps (slow view) | `feed_route_5` |
-| partition clock-pin slew | at most 60 ps at TT | passes | `feed_signoff_6` |
-| partition power, workload | | 54.9 mW | `feed_signoff_6` |
-| IR drop, partition | at most 0.5% | 0.454% (3.18 mV) | `feed_signoff_6` |
-| partition utilization | 54% at the start | 54.01% at the start, 60.81% as built | `make metrics-utilization` on `feed_route_5` |
-| partition SLVT share | at most 28% | not measured on `feed_route_5` (clock tree in SLVT: 1,365 BUFx24 and 176 clock gates) | |
-| top sign-off | SIGNOFF PASS | last judged on `top_signoff_5` (8394b88, former sources): 23 checks pass; open on slack, electrical, equiv, rtl and levels | `top_signoff_5` |
-| top setup and hold, routed (sign-off) | WNS at least 0 | -56.4 ps (SS), -11.2 ps (FF), on the former sources | `top_signoff_5` |
-| top setup and hold, tree stage (flow) | WNS at least 0 | -4.5 ps (SS), +4.3 ps (FF) at the tree stage of the new sources; not yet routed in this session | `top_route_7`, 01bbdad |
-| top die | at most 139,500 um2 | 137,924 um2 (373.14 x 369.63 um) | `top_signoff_5`; the floorplan is unchanged |
-| top's own cells | 38,000 ceiling (19,000 planned) | 18,886 in synthesis, 29,721 routed with hold, repair and clock delay buffers (former sources) | `top_route_6` |
-| clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 568.4 ps (clk) and 592.6 ps (axil_clk) at SS, tree-stage estimate with the partition's routed view | `top_route_7` |
-| clock spread across both levels | at most 100 ps | 142.0 ps at SS, tree-stage estimate (top flops 426.4 to 568.4 ps, partition registers 447.7 to 554.4 ps) | `top_route_7` |
-| flat setup and hold across both levels | WNS at least 0 | -67.9 ps (SS) and -12.1 ps (FF) on the former sources; not measured again | `make metrics` on `top_route_6` |
+| line and branch coverage | at least 90% | 99.9% and 99.3% (partition), 99.1% and 98.4% (top) | `feed_signoff_7`, `top_signoff_6` |
+| mutants caught | 26 of 30 | 26 of 30 (86.7%) at each level | `feed_signoff_7`, `top_signoff_6` |
+| partition sign-off | SIGNOFF PASS | 25 checks pass, electrical among them; fails clocks (port skew 50.87 ps against 50 ps at SS on 14 port registers) and ir (0.539% against 0.5%) | `feed_signoff_7`, 94d74a2 |
+| partition setup and hold, routed (sign-off) | WNS at least 0 | +17.2 ps (SS), +3.0 ps (FF) | `feed_signoff_7`, 94d74a2 |
+| partition die | at most 25,900 um2 | 25,627 um2 (160.06 x 160.11 um) | `feed_signoff_7` |
+| partition cells | 92,000 ceiling (46,000 planned) | 45,806 in synthesis, 51,771 routed with 5,113 hold buffers and 557 fanout buffers | `feed_signoff_7`, `feed_route_6` |
+| partition clock, pin to registers | at most 330 ps (SS) | 202.9 to 313.5 ps (slow view) | `feed_route_6` |
+| partition clock-pin slew | at most 60 ps at TT | passes | `feed_signoff_7` |
+| partition power, workload | | 54.97 mW | `feed_signoff_7` |
+| IR drop, partition | at most 0.5% | 0.539% on VDD (3.77 mV), 0.455% on VSS | `feed_signoff_7` |
+| partition utilization | 54% at the start | 54.01% at the start, 61.37% as built | `make metrics-utilization` on `feed_route_6` |
+| SLVT share | at most 28% at each level | 7.86% (partition), 0.00% (top) | `make metrics-vt` on `feed_route_6`, `top_route_10` |
+| top sign-off | SIGNOFF PASS | 23 checks pass, clocks, routing, drc, lvs and ir among them; open on slack, electrical and levels; crossings passes on its own run with the scan inputs listed | `top_signoff_6`, 5d6a14b |
+| top setup and hold, routed (sign-off) | WNS at least 0 | setup -51.1 ps (SS, 14 endpoints, one clock gate's enable from host_tready); hold -22.5 ps (SS), -10.0 ps (FF) in func, -39.2 ps (SS) in shift | `top_signoff_6`, 5d6a14b |
+| top die | at most 139,500 um2 | 137,924 um2 (373.14 x 369.63 um) | `top_signoff_6` |
+| top's own cells | 38,000 ceiling (19,000 planned) | 18,886 in synthesis, 30,840 routed with hold, repair and clock delay buffers | `top_route_10` |
+| top power, workload | | 279.75 mW (both levels) | `top_signoff_6` |
+| clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 660.4 ps (clk) and 678.1 ps (axil_clk) at SS, flat | `make metrics` on `top_route_10` |
+| clock spread across both levels | at most 100 ps | clk 100.6 ps (SS) and 88.5 ps (FF); axil_clk 101.9 ps (SS) and 60.4 ps (FF), flat | `make metrics` on `top_route_10` |
+| flat setup and hold across both levels | WNS at least 0 | setup -51.9 ps (SS); hold -29.3 ps (SS) and -12.6 ps (FF) in func, -39.2 ps (SS) in shift | `make metrics` on `top_route_10` |
 | partition views against the routed partition | | optimistic by up to 43.3 ps (setup, SS) and 25.3 ps (hold, FF) | `view_error_2` |
-| IR drop, both levels | 2.5% and 0.5%, 3% together | 1.97% (top, former sources) and 0.454% (partition) | `top_signoff_5`, `feed_signoff_6` |
-| idle power against full load | at most 15% at SS | 4.09% at TT on the former sources; SS not yet measured (the check now measures both) | `idle_power_3` |
-| flops behind clock gates | at least 90% | 99.95% (partition), 93.89% (top), former sources | `make metrics` on `feed_route_3`, `top_route_6` |
+| IR drop, both levels | 2.5% and 0.5%, 3% together | 2.123% (top) + 0.539% (partition) = 2.662% | `top_signoff_6`, `feed_signoff_7` |
+| idle power against full load | at most 15% at SS | not yet measured on `top_route_10`; 4.09% at TT on the former sources | `idle_power_3` |
+| flops behind clock gates | at least 90% | 99.95% (partition), 93.89% (top) | `make metrics` on `feed_route_6`, `top_route_10` |
 
 ## Status
 
 The design is not signed off, and release 1.0 has not been made. The RTL
 of both levels is frozen at commit `2bc369d` (design plan, 'RTL freeze'),
-passes its testbench and has 99% line coverage at both levels, measured in
-CI.
+passes its testbench and has 99% line coverage at both levels.
 
-The partition was rebuilt with a designed clock tree and with its scan
-chains stitched by clock leaf after the tree (`feed_route_4`,
-`feed_route_5`). Its whole sign-off run `feed_signoff_6` passes 27 checks,
-clocks, routing, drc, lvs, ir, slack, bench and mutants among them, and
-fails electrical alone, on 26 pins of one net whose slew at FF is 0.3407 ns
-against 0.32 ns. That miss was found in the run and has no fix yet, so the
-row `arb_feed:electrical` now holds it.
+The partition (`feed_route_6`) has a designed clock tree, scan chains
+stitched by clock leaf, and a fanout bound of 32 before its repair stage,
+which removed the 118-load net whose slew failed electrical. Its sign-off
+run `feed_signoff_7` passes 25 checks, electrical, routing, drc, lvs, slack
+and mutants among them, and fails two by a hair: the port registers' clock
+skew (50.87 ps against 50 ps at SS) and the static VDD drop (0.539% against
+0.5%), both new with the repair stage's new placement on an unchanged tree.
 
-The top's scripts were changed for the new partition (chains through the
-partitions first, an ECO in sessions of one corner, stronger foot buffers,
-a stronger register tree) and tried on the partition's pre-route views
-(`top_trial_7`). The top built on the routed partition (`top_route_7`)
-was stopped in its global-route hold repair, as was its restart
-(`top_route_8`), so the top's latest sign-off
-figures are still those of `top_signoff_5` on the former sources. Every
-miss stands in `signoff/pending` with its figure and, where the sources
-changed since, what has and has not been judged.
+The top (`top_route_10`) was routed on that partition with a tree whose
+flops are delayed to the latest one and whose SRAM clocks lead the flops,
+which took the global-route hold repair from an hour unfinished to about
+25 minutes. Its sign-off run `top_signoff_6` passes 23 checks, clocks,
+routing, drc, lvs, ir, power and gatesim among them. Equiv and rtl now
+prove the whole netlist, and the scan crossing into the partitions is
+listed (crossings passes on its own run). It stays open on slack (setup
+-51.1 ps on one clock gate's enable, hold at SS and TT that the ECO does not
+repair), electrical (132 slew pins at SS) and levels. Every miss stands in
+`signoff/pending` with its figure.
 
 ## Documents
 
@@ -123,41 +123,40 @@ input by `make metrics-selftest` and the `-broken` targets.
 
 Each open item of the sign-off stands in `signoff/pending`. Beyond those:
 
-- The top has not been routed and judged on the new sources in this
-  session. Its global-route hold repair found about 3,100 endpoints and had
-  not ended after an hour (`top_route_7`, `top_route_8`), because the top's
-  own flops arrive from 428.1 ps to 570.2 ps at the tree stage. A late flop
-  then needs up to 140 ps of hold delay on every path from an early one.
-  The tree stage judges its delays by the latest flop below each net, and a
-  trial that delayed early leaves on their own drivers did not reach the
-  earliest flops (`top_route_9`, taken back). Balancing the top's own tree
-  is the next step.
-- The clock spread across both levels is 142 ps at the top's tree stage.
-  Inside the partition the registers' branch of the root gate ends on
-  leaves of 40 flops that add 80.8 ps, after five delay buffers that match
-  the gated branches, so those flops are the latest (record
-  `feed_route_4`). The top's own flops arrive from 426.4 ps to 568.4 ps.
-- The top's trunk takes 243.5 ps to the partition pins at its tree stage,
-  against its share of 220 ps.
+- The host merge's output clock gate takes `host_tready` in its enable. The
+  input comes 550 ps after the flops' mean clock, and the gate heads a
+  subtree that spans the east edge, so its check misses by about 51 ps in
+  sign-off. Repair of the enable logic and copies of the gate at its leaves
+  (-26.7 ps, `top_trial_14`, `flow/arb_top/late_gates.tcl`, outside the
+  flow) did not close it. The enable must be taken off `host_tready` in the
+  RTL.
+- Extracted, the top's clock arrives about 60 ps later than the tree stage
+  estimates, and the insertion starts with a 157.7 ps root buffer
+  stage at the channel's foot. Insertion reads 660.4 ps against 600 ps and
+  the skew 100.6 ps at SS, since the partition's own sinks spread over
+  about 100 ps (the SRAMs are led on purpose).
+- The top's ECO repairs hold at FF alone, and sign-off finds hold misses at
+  SS and TT too (line inputs whose minimum delay counts from the mean
+  clock, and the AXI4-Lite inputs in shift mode). The ECO's slew session
+  sees the hold buffers' nets before they are routed.
 - The partition's timing views leave out the constraints' 5% derates and
   are optimistic by up to 43.3 ps. The top's repair covers the inputs'
   setup share by clock uncertainty at the partitions' clock pins. The hold
   error (up to 25.3 ps at FF) and the outputs' error are not covered.
-- The partition holds 4,943 hold buffers (13,528 before), of which 983 sit
-  on scan inputs. The goal of well under 3,000 is not met; most of the rest
-  follow the tree's spread.
+- The partition holds 5,113 hold buffers (13,528 before chains were
+  stitched by clock leaf). The goal of well under 3,000 is not met.
 - The top ECO's routing session routes the whole top again, since routing
   only the touched nets ended on signal 11 (`top_trial_7`).
-- Idle power at SS, the hand-off set of the routed top and release 1.0 wait
-  for a routed top of the new sources. `make handoff` and its read-back
-  pass on the partition.
+- Release 1.0 waits for both levels to be signed off. `make handoff` and
+  its read-back were run on `feed_route_6` and `top_route_10`.
 - The interface specification says that a load of E stalls resolution two
   cycles, and the RTL takes three. The testbench allows three.
-- Four top mutants survive: the gap log's handshake in feed 0 (an event is
-  accepted a cycle later and never lost), feed 2's root gate held open
-  (power only), a reset write address in feed 0's egress (rewritten on the
-  first edge after reset) and feed 2's `heads_known` ignoring line A (moves
-  a gap by a few cycles, inside the bench's allowance).
+- Four mutants survive at each level; at the top, the gap log's handshake
+  in feed 0 (an event is accepted a cycle later and never lost), feed 2's
+  root gate held open (power only), a reset write address in feed 0's
+  egress (rewritten on the first edge after reset) and feed 2's
+  `heads_known` ignoring line A (moves a gap by a few cycles, inside the
+  bench's allowance).
 - A true gap at full load in a single-unit feed costs the messages that
   arrive once the queues are full (design plan, 'True gaps at full load').
 - Two counterexamples of the protocol models (the free pointer in emission
