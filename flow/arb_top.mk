@@ -221,10 +221,10 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route.sha
 	    TOP_GRT=$(abspath $(TOP_BUILD)/5_1_grt.odb) TOP_ODB=$(abspath $@)
 
 # Repair on the extracted routed top, one corner a session: setup at the
-# slow corner, hold at the fast one, slew and load at the slow one, then the
-# top routed again.
+# slow corner, hold at the fast one and then at the slow one, slew and load
+# at the slow one, then the top routed again.
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco.sha
-	for phase in setup:slow hold:fast electrical:slow route:; do \
+	for phase in setup:slow hold:fast slowhold:slow electrical:slow route:; do \
 	  TOP_ECO_PHASE=$${phase%:*} TOP_CORNER=$${phase#*:} \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/arb_top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_$${phase%:*} \
 	    TOP_ROUTE=$(abspath $(TOP_BUILD)/5_2_route.odb) TOP_ODB=$(abspath $@) || exit 1; \

@@ -3,9 +3,10 @@
 # ------------------------------------------------------------------------------
 
 # The flow's last repair ran on global-route estimates, and detailed routing
-# moved the figures. This stage works on the extracted routed top in four
+# moved the figures. This stage works on the extracted routed top in five
 # sessions, named by TOP_ECO_PHASE: setup at the slow corner, hold at the
-# fast corner, slew and load at the slow corner, and routing. Each repair session loads its own corner alone,
+# fast corner and then at the slow one, slew and load at the slow corner,
+# and routing. Each repair session loads its own corner alone,
 # because with both corners loaded the generated axil_clk took the slow
 # latency up to the divider at the fast corner, and hold was repaired on
 # misses that sign-off does not see (top_route_6).
@@ -15,14 +16,14 @@ source $::env(TOP_FLOW_DIR)/clock_figures.tcl
 set phase  $::env(TOP_ECO_PHASE)
 set base   [file rootname $::env(TOP_ODB)]
 set inputs [dict create setup $::env(TOP_ROUTE) hold ${base}_setup.odb \
-    electrical ${base}_hold.odb route ${base}_electrical.odb]
+    slowhold ${base}_hold.odb electrical ${base}_slowhold.odb route ${base}_electrical.odb]
 if {![dict exists $inputs $phase]} {
     error "eco: unknown phase $phase"
 }
 load_stage [dict get $inputs $phase]
 set ::clock_tree_built 1
 read_flow_constraints
-if {$phase ne "hold"} {
+if {$phase ni {hold slowhold}} {
     propagated_clock_settings
 }
 set block [ord::get_db_block]
@@ -46,7 +47,7 @@ proc read_extracted {name} {
 proc report_phase {step} {
     global report_dir
     set_case_analysis 0 [get_ports scan_en]
-    set kind [expr {$::env(TOP_CORNER) eq "slow" ? "max" : "min"}]
+    set kind [expr {$::env(TOP_CORNER) eq "slow" && $::phase ne "slowhold" ? "max" : "min"}]
     set wns [sta::worst_slack -$kind]
     set tns [sta::total_negative_slack -$kind]
     set report [open $report_dir/eco_$step.timing.rpt w]
@@ -140,9 +141,10 @@ if {$phase eq "setup"} {
 # With the fast corner alone, the forwarded clock's latency is right, so the
 # AXI4-Lite ports' hold is repaired too. The kit's hold buffers are freed as
 # in the tree stage.
-if {$phase eq "hold"} {
-    if {$::env(TOP_CORNER) ne "fast"} {
-        error "eco: hold repair runs at the fast corner alone"
+if {$phase in {hold slowhold}} {
+    set corner [expr {$phase eq "hold" ? "fast" : "slow"}]
+    if {$::env(TOP_CORNER) ne $corner} {
+        error "eco: the $phase session runs at the $corner corner alone"
     }
     set reference [at_mean_arrival clk]
     set_input_delay {*}$reference -max 150 [get_ports scan_en]
@@ -151,9 +153,16 @@ if {$phase eq "hold"} {
     set_multicycle_path -hold  6 -from [get_ports scan_en] -to [get_clocks clk]
     set_multicycle_path -setup 3      -from [get_ports scan_en] -to [get_clocks axil_clk]
     set_multicycle_path -hold  2 -end -from [get_ports scan_en] -to [get_clocks axil_clk]
-    repair_session hold {
+    # Sign-off checks hold at every corner, and at SS the clock's insertion
+    # is longest: line inputs, whose minimum delay counts from the mean
+    # clock, read -22.5 ps at SS after the fast session alone, and the
+    # AXI4-Lite inputs -39.2 ps in shift mode (top_signoff_6). A second
+    # session repairs hold at SS with a smaller margin and buffer limit.
+    set margin  [expr {$phase eq "hold" ? 12 : 8}]
+    set percent [expr {$phase eq "hold" ? 10 : 5}]
+    repair_session $phase {
         unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
-        if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 10} message]} {
+        if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent} message]} {
             puts "eco: hold repair stopped, $message"
         }
         set_dont_use $::env(TOP_PLACE_DONT_USE)
