@@ -461,6 +461,33 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - -
      - -
      - clk insertion 660.4 ps, skew 100.6 ps (SS) and 88.5 ps (FF); IR 2.662% of both levels; gating 99.95% and 93.89%; SLVT 7.86% and 0%; scan flush of 9 chains passes (record ``top_route_10``)
+   * - ``idle_power_4`` (gate-level idle and workload runs on ``top_route_10`` with ``feed_route_6``)
+     - 5d6a14b
+     - own check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - idle 11.470 mW against 95.000 mW at SS, 12.07% (limit 15%); 4.67% at TT; 98.53% of driver pins annotated (record ``top_route_10``)
+   * - ``top_route_11`` (arb_top rebuilt from the ECO stage with a hold session at SS)
+     - c3141ac
+     - GDS
+     - -75.7 (ECO, extracted)
+     - -0.27 ns
+     - -15.4 (fast, ECO)
+     - 0
+     - 0 (router)
+     - built in ``build/arb_top_r11`` from the ECO stage of ``top_route_10`` (record ``top_route_10``)
+   * - ``top_signoff_7`` (arb_top, whole ``signoff run -j 12`` on ``top_route_11``, not recorded)
+     - c3141ac
+     - sign-off
+     - -52.5
+     - -0.17 ns
+     - -21.6 (SS), -15.4 (FF)
+     - 0
+     - drc passes
+     - SIGNOFF OPEN: 27 checks pass, crossings, equiv, rtl, clocks, drc, lvs and mutants among them; open slack (9 setup endpoints, 84 hold at SS), electrical (107 pins), levels (record ``top_route_10``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
@@ -472,7 +499,7 @@ by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``
 from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.
 ``arb_feed_routed.png`` and ``arb_top_routed.png`` come from
 ``make feed-final-picture`` and ``make top-final-picture``, from the final
-databases of ``feed_route_6`` and ``top_route_10``.
+databases of ``feed_route_6`` and ``top_route_11``.
 
 The continuous-integration checks were rehearsed again on a clean clone at
 b1a25d3, with coverage in both function steps: all seven steps passed in

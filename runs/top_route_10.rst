@@ -180,3 +180,37 @@ own sinks spread over about 100 ps, so the top's balance leaves no room.
 ``make scan-flush-top`` on the routed netlists shifted all nine chains
 (5,154 to 5,194 flops on ``clk``, 92 on ``axil_clk``) with no mismatch,
 41,472 scan flops in chains out of 41,472 (481 s to build, 31 s to run).
+
+``make metrics-idle-power`` on the same netlists (gate-level idle and
+workload runs, 98.53% of driver pins annotated in each): idle standard-cell
+power 11.470 mW against 95.000 mW at full load at SS, 0.63 V and 100 C,
+12.07% against the 15% limit (pass), and 4.770 mW against 102.200 mW at TT,
+4.67% (about an hour, most of it the workload simulation).
+
+5. Second hold session: top_route_11 and top_signoff_7
+===============================================================================
+
+The ECO of commit c3141ac adds a hold session at SS after the one at FF.
+``top_route_11`` rebuilt the top from the ECO stage of ``top_route_10`` in
+a build folder of its own (``make top-gds top-final-picture
+TOP_BUILD=build/arb_top_r11``). The SS session saw only one endpoint at
+-4.4 ps and added 14 cells, since the fast session's 716 buffers stood on
+nets not yet routed. After routing again: setup -75.7 ps, hold -15.4 ps at
+FF, clk insertion 613.3 ps and skew 118.1 ps in the flow's own report.
+
+``top_signoff_7`` (``signoff run`` of the same configuration with its files
+in that folder, ``-j 12``, not recorded) gave SIGNOFF OPEN: 27 checks pass,
+crossings, equiv, rtl, clocks, routing, drc, lvs, ir (2.123%), power
+(279.74 mW) and mutants among them, and every miss is on a pending row:
+
+* slack: setup -52.5 ps at SS on 9 endpoints (host_tready to ``_26770_/ENA``);
+  hold in func mode -21.6 ps at SS (84 endpoints, against 146), -14.9 ps at
+  TT (21, against 111), -15.4 ps at FF (17, against 51); in shift mode
+  -35.8 ps at SS (98, against 160);
+* electrical: 107 slew pins at SS (against 132), worst ``_26814_/A``
+  0.666 ns;
+* levels: the partition's run fails.
+
+The extra session roughly halved the hold endpoints and their total, and
+left the worst figures where they were: they come from buffers that the
+ECO placed on nets that it had not routed.

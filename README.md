@@ -10,7 +10,7 @@ all.
 
 ![Routed top](runs/arb_top_routed.png)
 
-The routed top of `top_route_10` (commit 5d6a14b): the four partitions in two rows, the spine
+The routed top of `top_route_11` (commit c3141ac): the four partitions in two rows, the spine
 between them with the line stations at the west edge, the staging FIFO SRAMs
 and the host merge in the east strip, and the plain channel between the
 columns with the south pins' buffers at its foot.
@@ -41,17 +41,17 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | IR drop, partition | at most 0.5% | 0.539% on VDD (3.77 mV), 0.455% on VSS | `feed_signoff_7` |
 | partition utilization | 54% at the start | 54.01% at the start, 61.37% as built | `make metrics-utilization` on `feed_route_6` |
 | SLVT share | at most 28% at each level | 7.86% (partition), 0.00% (top) | `make metrics-vt` on `feed_route_6`, `top_route_10` |
-| top sign-off | SIGNOFF PASS | 23 checks pass, clocks, routing, drc, lvs and ir among them; open on slack, electrical and levels; crossings passes on its own run with the scan inputs listed | `top_signoff_6`, 5d6a14b |
-| top setup and hold, routed (sign-off) | WNS at least 0 | setup -51.1 ps (SS, 14 endpoints, one clock gate's enable from host_tready); hold -22.5 ps (SS), -10.0 ps (FF) in func, -39.2 ps (SS) in shift | `top_signoff_6`, 5d6a14b |
-| top die | at most 139,500 um2 | 137,924 um2 (373.14 x 369.63 um) | `top_signoff_6` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, crossings, equiv, rtl, clocks, routing, drc, lvs and ir among them; open on slack, electrical and levels, each on its pending row | `top_signoff_7`, c3141ac |
+| top setup and hold, routed (sign-off) | WNS at least 0 | setup -52.5 ps (SS, 9 endpoints, one clock gate's enable from host_tready); hold -21.6 ps (SS, 84 endpoints), -15.4 ps (FF, 17) in func, -35.8 ps (SS) in shift | `top_signoff_7`, c3141ac |
+| top die | at most 139,500 um2 | 137,924 um2 (373.14 x 369.63 um) | `top_signoff_7` |
 | top's own cells | 38,000 ceiling (19,000 planned) | 18,886 in synthesis, 30,840 routed with hold, repair and clock delay buffers | `top_route_10` |
-| top power, workload | | 279.75 mW (both levels) | `top_signoff_6` |
+| top power, workload | | 279.74 mW (both levels) | `top_signoff_7` |
 | clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 660.4 ps (clk) and 678.1 ps (axil_clk) at SS, flat | `make metrics` on `top_route_10` |
 | clock spread across both levels | at most 100 ps | clk 100.6 ps (SS) and 88.5 ps (FF); axil_clk 101.9 ps (SS) and 60.4 ps (FF), flat | `make metrics` on `top_route_10` |
 | flat setup and hold across both levels | WNS at least 0 | setup -51.9 ps (SS); hold -29.3 ps (SS) and -12.6 ps (FF) in func, -39.2 ps (SS) in shift | `make metrics` on `top_route_10` |
 | partition views against the routed partition | | optimistic by up to 43.3 ps (setup, SS) and 25.3 ps (hold, FF) | `view_error_2` |
 | IR drop, both levels | 2.5% and 0.5%, 3% together | 2.123% (top) + 0.539% (partition) = 2.662% | `top_signoff_6`, `feed_signoff_7` |
-| idle power against full load | at most 15% at SS | not yet measured on `top_route_10`; 4.09% at TT on the former sources | `idle_power_3` |
+| idle power against full load | at most 15% at SS | 12.07% at SS (11.470 mW against 95.000 mW), 4.67% at TT | `idle_power_4` on `top_route_10`, 5d6a14b |
 | flops behind clock gates | at least 90% | 99.95% (partition), 93.89% (top) | `make metrics` on `feed_route_6`, `top_route_10` |
 
 ## Status
@@ -71,13 +71,13 @@ skew (50.87 ps against 50 ps at SS) and the static VDD drop (0.539% against
 The top (`top_route_10`) was routed on that partition with a tree whose
 flops are delayed to the latest one and whose SRAM clocks lead the flops,
 which took the global-route hold repair from an hour unfinished to about
-25 minutes. Its sign-off run `top_signoff_6` passes 23 checks, clocks,
-routing, drc, lvs, ir, power and gatesim among them. Equiv and rtl now
-prove the whole netlist, and the scan crossing into the partitions is
-listed (crossings passes on its own run). It stays open on slack (setup
--51.1 ps on one clock gate's enable, hold at SS and TT that the ECO does not
-repair), electrical (132 slew pins at SS) and levels. Every miss stands in
-`signoff/pending` with its figure.
+25 minutes. Its sign-off run `top_signoff_6` passed 23 checks; equiv and
+rtl now prove the whole netlist. With the scan crossing into the
+partitions listed and a second ECO hold session at SS (`top_route_11`), the
+top's sign-off `top_signoff_7` reads SIGNOFF OPEN: 27 checks pass, and
+every miss is on its pending row: slack (setup -52.5 ps on one clock gate's
+enable, hold -21.6 ps at SS), electrical (107 slew pins at SS) and levels.
+The own checks were run on `top_route_10`.
 
 ## Documents
 
@@ -135,10 +135,11 @@ Each open item of the sign-off stands in `signoff/pending`. Beyond those:
   stage at the channel's foot. Insertion reads 660.4 ps against 600 ps and
   the skew 100.6 ps at SS, since the partition's own sinks spread over
   about 100 ps (the SRAMs are led on purpose).
-- The top's ECO repairs hold at FF alone, and sign-off finds hold misses at
-  SS and TT too (line inputs whose minimum delay counts from the mean
-  clock, and the AXI4-Lite inputs in shift mode). The ECO's slew session
-  sees the hold buffers' nets before they are routed.
+- The top's ECO repairs hold at FF and then at SS, but each session works
+  on buffers whose nets the one before placed and did not route, so
+  sign-off still finds hold misses (-21.6 ps at SS on 84 endpoints, line
+  inputs whose minimum delay counts from the mean clock, and the AXI4-Lite
+  inputs in shift mode), and the slew session misses the same nets.
 - The partition's timing views leave out the constraints' 5% derates and
   are optimistic by up to 43.3 ps. The top's repair covers the inputs'
   setup share by clock uncertainty at the partitions' clock pins. The hold
