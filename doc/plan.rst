@@ -708,6 +708,19 @@ partitions drive them from tie cells that their timing views leave without
 arcs, and it clears them with a mask that the four-state simulation in
 Icarus can elaborate.
 
+One change followed the freeze. The host merge's output data register had
+its clock gate inferred from its load enable, which holds ``host_tready``;
+the input comes about 550 ps after the flops' mean clock and missed the
+gate's enable check by 52.5 ps at SS in sign-off (``top_signoff_7``), and
+neither repair of the enable logic nor copies of the gate at its leaves
+closed it. The register now sits behind a clock gate of its own in the RTL,
+enabled by a waiting beat alone (``skid_valid || take``), and
+``host_tready`` selects between the new beat and the held one at the data
+inputs. Synthesis keeps the host output registers (data, keep, valid and
+skid flag, 518 flops) out of its clock gating, so that no gate takes
+``host_tready`` again. The stream's behaviour is unchanged, and the top's
+bench, coverage and mutant draws pass on it.
+
 Each later change to ``rtl/`` needs a reason from a sign-off or flow report,
 a review finding or a failing test, and its commit message must give it.
 Line and branch coverage of both levels is measured in CI from the freeze

@@ -89,7 +89,8 @@ TOP_TIMING_INPUTS = flow/arb_top/setup.tcl flow/arb_top/clock_figures.tcl constr
 TOP_CTS_INPUTS   = $(TOP_BUILD)/3_place.odb flow/arb_top/cts.tcl $(TOP_TIMING_INPUTS)
 TOP_GRT_INPUTS   = $(TOP_BUILD)/4_cts.odb flow/arb_top/global_route.tcl $(TOP_TIMING_INPUTS)
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_1_grt.odb flow/arb_top/detail_route.tcl flow/arb_top/setup.tcl
-TOP_ECO_INPUTS   = $(TOP_BUILD)/5_2_route.odb flow/arb_top/eco.tcl $(TOP_TIMING_INPUTS)
+TOP_ECO_INPUTS   = $(TOP_BUILD)/5_2_route.odb flow/arb_top/eco.tcl constraints/arb_top_shift.sdc \
+                   $(TOP_TIMING_INPUTS)
 TOP_FINAL_INPUTS = $(TOP_BUILD)/5_3_eco.odb flow/arb_top/final.tcl flow/arb_top/final_shift.tcl \
                    constraints/arb_top_shift.sdc $(TOP_TIMING_INPUTS)
 
@@ -221,10 +222,11 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route.sha
 	    TOP_GRT=$(abspath $(TOP_BUILD)/5_1_grt.odb) TOP_ODB=$(abspath $@)
 
 # Repair on the extracted routed top, one corner a session: setup at the
-# slow corner, hold at the fast one and then at the slow one, slew and load
-# at the slow one, then the top routed again.
+# slow corner, hold at the fast one and then at the slow one, hold in scan
+# shift at the slow one, slew and load at the slow one, then the top routed
+# again.
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco.sha
-	for phase in setup:slow hold:fast slowhold:slow electrical:slow route:; do \
+	for phase in setup:slow hold:fast slowhold:slow shifthold:slow electrical:slow route:; do \
 	  TOP_ECO_PHASE=$${phase%:*} TOP_CORNER=$${phase#*:} \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/arb_top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_$${phase%:*} \
 	    TOP_ROUTE=$(abspath $(TOP_BUILD)/5_2_route.odb) TOP_ODB=$(abspath $@) || exit 1; \

@@ -16,6 +16,151 @@ free_scan_enable
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# ==============================================================================
+# Delay chains of the tree
+# ==============================================================================
+
+# The tree builder balances each branch with chains of delay buffers, sized
+# for the latest gated branch. Measured after the scan stitch, the chain in
+# front of the ungated registers put its 864 flops 19 ps after the mean of
+# all flops and its far leaf 45 ps after it, where the port registers sit
+# (feed_route_7), and the lone buffer of another chain was the worst spot of
+# the VDD drop (feed_signoff_7). A chain loses its first buffer, about 22 ps,
+# while the flops below it arrive more than 12 ps after the mean, the largest
+# such branch first. Branches with an SRAM keep their chains, which set the
+# SRAMs' lead on the flops in the tree stage.
+proc flop_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      dict set arrivals [string map {\\ ""} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Flop arrivals below a net, through buffers and clock gates, and whether an
+# SRAM clock is among them
+proc branch_arrivals {net arrivals} {
+  set found {}
+  set sram 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[string match fakeram* $master]} {
+        set sram 1
+      } else {
+        set name [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[dict exists $arrivals $name]} {
+          lappend found [dict get $arrivals $name]
+        }
+      }
+    }
+  }
+  return [list $found $sram]
+}
+
+# The first buffer of each chain, with the net at the chain's end
+proc chain_heads {block} {
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf* [$inst getName]]} {
+      continue
+    }
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver ne "NULL" && [string match delaybuf* [$driver getName]]} {
+      continue
+    }
+    set last $inst
+    while {1} {
+      set loads {}
+      foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [string match delaybuf* [[lindex $loads 0] getName]]} {
+        set last [lindex $loads 0]
+      } else {
+        break
+      }
+    }
+    lappend heads [list $inst [[$last findITerm Y] getNet]]
+  }
+  return $heads
+}
+
+set block [ord::get_db_block]
+set bypassed 0
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [flop_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set best NULL
+  set best_count 0
+  foreach head [chain_heads $block] {
+    lassign $head inst end_net
+    lassign [branch_arrivals $end_net $arrivals] found sram
+    set count [llength $found]
+    if {$sram || $count == 0} {
+      continue
+    }
+    set branch_mean [expr {[tcl::mathop::+ {*}$found] / $count}]
+    if {$branch_mean > $mean + 12.0 && $count > $best_count} {
+      set best $inst
+      set best_count $count
+      set best_mean $branch_mean
+    }
+  }
+  if {$best eq "NULL"} {
+    break
+  }
+  set input_net  [[$best findITerm A] getNet]
+  set output_net [[$best findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  puts [format "repair: delay buffer %s bypassed, %d flops at %.1f ps against a mean of %.1f ps" \
+    [$best getName] $best_count $best_mean $mean]
+  odb::dbInst_destroy $best
+  odb::dbNet_destroy $output_net
+  incr bypassed
+}
+estimate_parasitics -placement
+set arrivals [flop_arrivals]
+puts [format "repair: %d delay buffers bypassed, flop mean %.1f ps" $bypassed \
+  [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]]
+report_clock_skew -digits 1
+
 repair_clock_nets
 detailed_placement
 

@@ -3,10 +3,10 @@
 # ------------------------------------------------------------------------------
 
 # The flow's last repair ran on global-route estimates, and detailed routing
-# moved the figures. This stage works on the extracted routed top in five
+# moved the figures. This stage works on the extracted routed top in six
 # sessions, named by TOP_ECO_PHASE: setup at the slow corner, hold at the
-# fast corner and then at the slow one, slew and load at the slow corner,
-# and routing. Each repair session loads its own corner alone,
+# fast corner and then at the slow one, hold in scan shift at the slow
+# corner, slew and load at the slow corner, and routing. Each repair session loads its own corner alone,
 # because with both corners loaded the generated axil_clk took the slow
 # latency up to the divider at the fast corner, and hold was repaired on
 # misses that sign-off does not see (top_route_6).
@@ -16,14 +16,24 @@ source $::env(TOP_FLOW_DIR)/clock_figures.tcl
 set phase  $::env(TOP_ECO_PHASE)
 set base   [file rootname $::env(TOP_ODB)]
 set inputs [dict create setup $::env(TOP_ROUTE) hold ${base}_setup.odb \
-    slowhold ${base}_hold.odb electrical ${base}_slowhold.odb route ${base}_electrical.odb]
+    slowhold ${base}_hold.odb shifthold ${base}_slowhold.odb electrical ${base}_shifthold.odb \
+    route ${base}_electrical.odb]
 if {![dict exists $inputs $phase]} {
     error "eco: unknown phase $phase"
 }
 load_stage [dict get $inputs $phase]
 set ::clock_tree_built 1
-read_flow_constraints
-if {$phase ni {hold slowhold}} {
+if {$phase eq "shifthold"} {
+    # The scan shift mode's constraints in place of the functional ones, with
+    # the flow's own settings. Those free scan_en for the functional mode's
+    # repairs, and shift holds it high again.
+    set ::env(SDC_FILE) $::env(PROJECT_DIR)/constraints/arb_top_shift.sdc
+    read_flow_constraints
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    read_flow_constraints
+}
+if {$phase ni {hold slowhold shifthold}} {
     propagated_clock_settings
 }
 set block [ord::get_db_block]
@@ -46,8 +56,11 @@ proc read_extracted {name} {
 # Worst slack of the loaded corner, with the paths
 proc report_phase {step} {
     global report_dir
-    set_case_analysis 0 [get_ports scan_en]
-    set kind [expr {$::env(TOP_CORNER) eq "slow" && $::phase ne "slowhold" ? "max" : "min"}]
+    set shift [expr {$::phase eq "shifthold"}]
+    if {!$shift} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    set kind [expr {$::env(TOP_CORNER) eq "slow" && $::phase ni {slowhold shifthold} ? "max" : "min"}]
     set wns [sta::worst_slack -$kind]
     set tns [sta::total_negative_slack -$kind]
     set report [open $report_dir/eco_$step.timing.rpt w]
@@ -60,7 +73,9 @@ proc report_phase {step} {
     set channel [open $report_dir/eco_$step.drv.rpt]
     set slew_pins [regexp -all {VIOLATED} [read $channel]]
     close $channel
-    unset_case_analysis [get_ports scan_en]
+    if {!$shift} {
+        unset_case_analysis [get_ports scan_en]
+    }
     puts [format "eco %s: %s wns %.1f ps, tns %.1f ps (%s), %d limit violators" $step \
         [expr {$kind eq "max" ? "setup" : "hold"}] $wns $tns $::env(TOP_CORNER) $slew_pins]
 }
@@ -170,6 +185,28 @@ if {$phase in {hold slowhold}} {
 }
 
 # ==============================================================================
+# Hold in scan shift, slow corner
+# ==============================================================================
+
+# The sessions above time the functional mode alone, and sign-off found
+# hold misses in shift at SS that no session had seen: -35.8 ps on 98
+# endpoints, the AXI4-Lite inputs to their first registers and the chains
+# between the line stations (top_signoff_7). This session reads the shift
+# mode's constraints, whose period of 10 ns leaves setup free.
+if {$phase eq "shifthold"} {
+    if {$::env(TOP_CORNER) ne "slow"} {
+        error "eco: the shift hold session runs at the slow corner alone"
+    }
+    repair_session shifthold {
+        unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
+        if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 5} message]} {
+            puts "eco: hold repair stopped, $message"
+        }
+        set_dont_use $::env(TOP_PLACE_DONT_USE)
+    }
+}
+
+# ==============================================================================
 # Slew and load, slow corner
 # ==============================================================================
 
@@ -179,9 +216,17 @@ if {$phase eq "electrical"} {
     if {$::env(TOP_CORNER) ne "slow"} {
         error "eco: slew repair runs at the slow corner alone"
     }
+    # The hold sessions' buffers and their nets are not routed yet, so the
+    # extraction gives those nets no wire at all, and they were left as they
+    # were until the whole top was routed again: 107 slew pins at SS in
+    # sign-off (top_signoff_7), worst 0.666 ns. After the repair on the
+    # extracted nets, a second pass on placement estimates of every net
+    # repairs the unrouted ones too.
     repair_session electrical {
         repair_design -slew_margin 15 -cap_margin 10
         repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+        estimate_parasitics -placement
+        repair_design -slew_margin 20 -cap_margin 10
     }
 }
 

@@ -74,8 +74,23 @@ module host_merge (
       main_keep <= skid_valid ? skid_keep : lane_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (main_load)
+  // The output data register is clocked by a gate of its own whose enable
+  // leaves out host_tready: the port arrives late in the cycle and has no
+  // time to reach a gate's enable. Behind the gate, main_free selects between
+  // the new beat and the held one, so host_tready only reaches the data
+  // inputs. Synthesis keeps these flops out of its clock gating, which would
+  // otherwise fold main_free back into a gate of its own.
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (skid_valid || take),
+    .test_enable (1'b0),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (main_free)
       main_data <= skid_valid ? skid_data : beat_data;
   end
 
