@@ -353,9 +353,14 @@ pending list that holds its latest figure.
        (``feed_signoff_7``), where ``feed_signoff_6`` passed both on the
        same tree.
      - M
-     - Not fixed: a leaf of its own for the late port registers and a
-       spread of the delay chain need the tree stage again and new views.
-     - open, pending rows ``arb_feed:clocks`` and ``arb_feed:ir``
+     - The tree builder had padded the ungated registers' branch and
+       others to the latest gated branch, later than the mean. The repair
+       stage bypasses a delay chain's first buffer while its flops arrive
+       more than 12 ps after the mean (12 buffers in ``feed_route_7``),
+       which also removed the buffer at the drop's worst spot.
+     - ``feed_signoff_8``: port registers within 34.5 ps at SS, clocks
+       passes every item; the drop reads 0.50086% at another pair of BUFx24
+       clock buffers, still open on pending row ``arb_feed:ir``
    * - C19
      - The top's delay step aimed every flop at the partitions' mean
        register arrival and could not lower the flops that the tree reaches
@@ -374,6 +379,9 @@ pending list that holds its latest figure.
        gate clocked 230 ps before it, its check misses by 62 to 79 ps at SS.
      - M
      - Repair of the enable logic and copies of the gate at its leaves
-       (-26.7 ps, ``top_trial_14``) did not close it. The enable must be
-       taken off ``host_tready`` in the RTL.
-     - open, pending row ``arb_top:slack``
+       (-26.7 ps, ``top_trial_14``) did not close it. Since commit b566fac
+       the data register has a gate of its own in the RTL, enabled by a
+       waiting beat alone, and ``host_tready`` selects its data.
+     - ``top_route_12`` (stopped in detailed routing): setup +1.5 ps at the
+       tree stage; hold at the 512 data selects -43.8 ps at FF is the new
+       miss, open on pending row ``arb_top:slack``

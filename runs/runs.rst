@@ -488,22 +488,51 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - 0
      - drc passes
      - SIGNOFF OPEN: 27 checks pass, crossings, equiv, rtl, clocks, drc, lvs and mutants among them; open slack (9 setup endpoints, 84 hold at SS), electrical (107 pins), levels (record ``top_route_10``)
+   * - ``feed_route_7`` (arb_feed from synthesis, delay chains bypassed in the repair stage)
+     - b566fac
+     - GDS and views
+     - +16.8
+     - 0
+     - +2.5 (fast)
+     - 0
+     - 0 (router)
+     - 12 delay buffers bypassed, 3,454 hold buffers, 557 fanout buffers; port registers within 33.0 ps of the flops' mean after repair (45.2 ps before, placement estimates); 203.3 to 320.5 ps in the slow view; 128 minutes from synthesis on an empty build folder (record ``feed_route_7``)
+   * - ``feed_signoff_8`` (arb_feed, whole ``signoff run -j 6`` on ``feed_route_7``)
+     - b566fac
+     - sign-off
+     - +16.8
+     - 0
+     - +1.3
+     - 0
+     - drc passes
+     - SIGNOFF FAIL: 27 checks pass, slack, electrical, equiv, rtl and mutants among them; clocks fails only on its pending row, now removed (port skew 34.5 ps at SS against 50 ps); ir open at VDD 0.50086% against 0.5%, at a pair of BUFx24 clock buffers; 46 minutes (record ``feed_route_7``)
+   * - ``top_route_12`` (arb_top on ``feed_route_7`` from synthesis, stopped in detailed routing)
+     - b566fac
+     - global route
+     - +1.5 (tree stage)
+     - 0
+     - -43.8 (fast, tree stage)
+     - not reached
+     - not reached
+     - the host merge's gate no longer limits setup; hold at the 512 host data inputs, which host_tready now selects, -43.8 ps at the tree stage, -34.4 ps at global route before repair and -25.1 ps after it; setup after global route repair -54.7 ps (control_reset_reg to cfg_req[1]_reg); stopped for lack of time (record ``feed_route_7``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
 ``top_route_2.rst``, ``top_route_4.rst``, ``top_route_6.rst``, ``feed_route_4.rst``,
-``top_trial_7.rst``, ``top_route_7.rst``, ``top_trial_10.rst`` and ``top_route_10.rst``.
+``top_trial_7.rst``, ``top_route_7.rst``, ``top_trial_10.rst``, ``top_route_10.rst`` and
+``feed_route_7.rst``.
 
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)
 from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.
 ``arb_feed_routed.png`` and ``arb_top_routed.png`` come from
 ``make feed-final-picture`` and ``make top-final-picture``, from the final
-databases of ``feed_route_6`` and ``top_route_11``.
+databases of ``feed_route_7`` and ``top_route_11``.
 
-The continuous-integration checks were rehearsed again on a clean clone at
-b1a25d3, with coverage in both function steps: all seven steps passed in
-about 22 minutes.
+The continuous-integration checks were rehearsed on a clean clone at
+b566fac with an empty home folder (``bash .ci/run``): all seven steps
+passed in 24 minutes, the top's function checks (1,434 s) the longest.
+An earlier rehearsal at b1a25d3 passed all seven in about 22 minutes.
 
 An earlier rehearsal on a clean clone with an
 empty home folder (``bash .ci/run``): all seven steps passed in about 18
