@@ -162,7 +162,157 @@ puts [format "repair: %d delay buffers bypassed, flop mean %.1f ps" $bypassed \
 report_clock_skew -digits 1
 
 repair_clock_nets
+
+# ==============================================================================
+# Clock buffer spacing
+# ==============================================================================
+
+# The tree builder stacks the BUFx24 of successive levels within a micron of
+# each other, over one to three rows. Two such buffers 0.4 um apart were the
+# worst VDD drop, 0.50086% against 0.5% (feed_signoff_8). With one of them 1 um
+# away the spot read 0.46%, and with 2 um the worst was 0.42% elsewhere. Each
+# clock buffer is therefore kept 2.5 um in x from the others within two rows.
+# Taken from left to right, a buffer moves by the least amount that clears the
+# buffers already taken: along its row by up to 12 um, or four or eight rows
+# up or down (an even count keeps its orientation), and never into an SRAM's
+# halo. Applied to the routed feed_route_7 database, this moved 947 of 1,368
+# buffers and the worst VDD drop read 0.40% (placement only, not routed).
+proc clock_buffers {block} {
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+proc macro_keepouts {block} {
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box  [$inst getBBox]
+    set halo [$inst getHalo]
+    lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                           [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  }
+  return $keepouts
+}
+
+proc clock_buffer_clear {row xmin xmax taken gap} {
+  for {set near [expr {$row - 2}]} {$near <= $row + 2} {incr near} {
+    if {![dict exists $taken $near]} {
+      continue
+    }
+    foreach span [dict get $taken $near] {
+      lassign $span other_min other_max
+      if {$xmin < $other_max + $gap && $xmax > $other_min - $gap} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc clock_buffer_inside {xmin ymin xmax ymax core keepouts} {
+  if {$xmin < [$core xMin] || $xmax > [$core xMax]} {
+    return 0
+  }
+  foreach keepout $keepouts {
+    lassign $keepout kx0 ky0 kx1 ky1
+    if {$xmin < $kx1 && $xmax > $kx0 && $ymin < $ky1 && $ymax > $ky0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clock_buffer_crowding {block core row_height gap} {
+  set taken [dict create]
+  set crowded 0
+  set buffers {}
+  foreach inst [clock_buffers $block] {
+    lappend buffers [list [[$inst getBBox] xMin] $inst]
+  }
+  foreach entry [lsort -integer -index 0 $buffers] {
+    set box [[lindex $entry 1] getBBox]
+    set row [expr {([$box yMin] - [$core yMin]) / $row_height}]
+    if {![clock_buffer_clear $row [$box xMin] [$box xMax] $taken $gap]} {
+      incr crowded
+    }
+    dict lappend taken $row [list [$box xMin] [$box xMax]]
+  }
+  return $crowded
+}
+
+set clock_gap       2500
+set clock_max_shift 12000
+set clock_step      216
+set row_height      [[lindex [$block getRows] 0] getBBox]
+set row_height      [expr {[$row_height yMax] - [$row_height yMin]}]
+set core            [$block getCoreArea]
+set keepouts        [macro_keepouts $block]
+set taken           [dict create]
+set moved           0
+set uncleared       0
+set buffers         {}
+foreach inst [clock_buffers $block] {
+  lappend buffers [list [[$inst getBBox] xMin] $inst]
+}
+set buffers [lsort -integer -index 0 $buffers]
+
+foreach entry $buffers {
+  set inst  [lindex $entry 1]
+  set box   [$inst getBBox]
+  set left  [$box xMin]
+  set width [expr {[$box xMax] - $left}]
+  set row   [expr {([$box yMin] - [$core yMin]) / $row_height}]
+  set best  NULL
+  foreach rows {0 -4 4 -8 8} {
+    set ymin [expr {[$box yMin] + $rows * $row_height}]
+    set ymax [expr {$ymin + $row_height}]
+    if {$ymin < [$core yMin] || $ymax > [$core yMax]} {
+      continue
+    }
+    for {set shift 0} {$shift <= $clock_max_shift} {incr shift $clock_step} {
+      set cost [expr {$shift + abs($rows) * $row_height * 2}]
+      if {$best ne "NULL" && $cost >= [lindex $best 0]} {
+        break
+      }
+      foreach offset [lsort -unique [list $shift [expr {-$shift}]]] {
+        set xmin [expr {$left + $offset}]
+        set xmax [expr {$xmin + $width}]
+        if {[clock_buffer_inside $xmin $ymin $xmax $ymax $core $keepouts] &&
+            [clock_buffer_clear [expr {$row + $rows}] $xmin $xmax $taken $clock_gap]} {
+          set best [list $cost $offset $rows]
+          break
+        }
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    incr uncleared
+    set best {0 0 0}
+  }
+  lassign $best - offset rows
+  if {$offset != 0 || $rows != 0} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $offset}] [expr {$y + $rows * $row_height}]
+    incr moved
+  }
+  dict lappend taken [expr {$row + $rows}] [list [expr {$left + $offset}] [expr {$left + $offset + $width}]]
+}
+puts [format "repair: %d of %d clock buffers moved apart, %d left closer than %.1f um" \
+  $moved [llength $buffers] $uncleared [expr {$clock_gap / 1000.0}]]
 detailed_placement
+puts [format "repair: %d clock buffers closer than %.1f um to another after legalization" \
+  [clock_buffer_crowding $block $core $row_height $clock_gap] [expr {$clock_gap / 1000.0}]]
 
 # Placement's buffering left single buffers with up to 118 loads packed in a
 # few microns. The router joins such pins in chains on M1 and M2, whose
