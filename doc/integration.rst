@@ -237,6 +237,11 @@ in                                                                   1,000 ps to
 ``axil_clk_out`` out        1      south, M7                         generated       generated
 ==========================  =====  ==============  ================  ==============  ====================
 
+``host_tvalid`` comes from a flop. ``host_tdata`` and ``host_tkeep`` come
+from a two-way select between the host merge's two entry registers, whose
+select is a flop too, so each of them has one gate level after its
+registers.
+
 The scan ports carry no data in the functional mode, so that mode bounds
 their wires instead of giving a budget. Hold is not checked on the resets,
 because each enters a synchronizer that accepts any arrival.

@@ -708,18 +708,26 @@ partitions drive them from tie cells that their timing views leave without
 arcs, and it clears them with a mask that the four-state simulation in
 Icarus can elaborate.
 
-One change followed the freeze. The host merge's output data register had
-its clock gate inferred from its load enable, which holds ``host_tready``;
-the input comes about 550 ps after the flops' mean clock and missed the
-gate's enable check by 52.5 ps at SS in sign-off (``top_signoff_7``), and
-neither repair of the enable logic nor copies of the gate at its leaves
-closed it. The register now sits behind a clock gate of its own in the RTL,
-enabled by a waiting beat alone (``skid_valid || take``), and
-``host_tready`` selects between the new beat and the held one at the data
-inputs. Synthesis keeps the host output registers (data, keep, valid and
-skid flag, 518 flops) out of its clock gating, so that no gate takes
-``host_tready`` again. The stream's behaviour is unchanged, and the top's
-bench, coverage and mutant draws pass on it.
+Two changes followed the freeze, both in the host merge, because
+``host_tready`` comes about 550 ps after the flops' mean clock. First, the
+output data register had its clock gate inferred from its load enable,
+which holds ``host_tready``, and the gate's enable check missed by 52.5 ps
+at SS in sign-off (``top_signoff_7``). The register was put behind a gate
+of its own, with ``host_tready`` selecting between the new beat and the held
+one at its data inputs (``b566fac``). That moved the miss to hold at the
+512 data selects: -25.1 ps at FF after global route, with -2.7 ps of setup
+at SS on the same paths (``top_route_12``). The data flops' clock arrives
+29 ps before the mean at SS but 100 ps after it at FF, since their branch
+is mostly wire and the mean is set by flops behind delay buffers, so no
+delay on these paths meets both checks.
+
+The output stage is now a two-entry buffer. Each entry loads on an
+accepted beat alone, a read pointer selects the entry on the host ports,
+and ``host_tready`` reaches only the read pointer, ``host_tvalid`` and the
+full flag. Synthesis keeps those three flops out of its clock gating and
+asserts their count. The lanes see ``!full`` as ready, exactly as they saw
+the skid register's ready before, so the stream's cycle behaviour is
+unchanged.
 
 Each later change to ``rtl/`` needs a reason from a sign-off or flow report,
 a review finding or a failing test, and its commit message must give it.

@@ -38,16 +38,13 @@ yosys rename -wire -suffix _reg t:\$_*DFF*
 # Every register set that shares an enable gets one ICG. SE is tied low here
 # and moved to scan_en by the scan stage.
 #
-# The host output registers are left out: each of their enables holds
-# host_tready, which arrives late in the cycle and cannot reach a gate's
-# enable in time. Its data register sits behind a gate of its own in the RTL
-# (host_merge) and its select stays a multiplexer. 512 data, 4 keep, valid
-# and skid flops.
-# Flattening names the output registers after the ports they drive, and the
-# count stops synthesis if a name moves.
+# The host merge's valid, full and read pointer flops are left out: their
+# enables hold host_tready, which arrives late in the cycle and cannot reach
+# a gate's enable in time. Flattening names the valid flop after its port,
+# and the count stops synthesis if a name moves.
 select -set host_late_enable \
-    c:host_tdata*_reg c:host_tkeep*_reg c:host_tvalid_reg c:u_host_merge.skid_valid_reg
-select -assert-count 518 @host_late_enable
+    c:host_tvalid_reg c:u_host_merge.full_reg c:u_host_merge.read_entry_reg
+select -assert-count 3 @host_late_enable
 # Their enables become multiplexers before the pass, which gates a module
 # only when the whole of it is selected.
 dffunmap -ce-only @host_late_enable

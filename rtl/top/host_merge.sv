@@ -35,83 +35,77 @@ module host_merge (
   end
 
   // ---------------------------------------------------------------------------
-  // Output and skid registers
+  // Two-entry output buffer
   // ---------------------------------------------------------------------------
 
-  // host_tready arrives late in the cycle, so it only loads the output
-  // register. The lanes see the registered ready of the skid register.
-  logic              skid_valid;
-  logic [3:0]        skid_keep;
-  logic [3:0][127:0] skid_data;
-  logic [3:0]        main_keep;
-  logic [3:0][127:0] main_data;
-  logic              take;
-  logic              main_free;
-  logic              main_load;
+  // host_tready arrives late in the cycle, so it only reaches the read
+  // pointer and the two occupancy flags. The entries load on an accepted beat
+  // alone, and the read pointer selects the one on the host ports.
+  logic                   full;
+  logic                   write_entry;
+  logic                   read_entry;
+  logic                   take;
+  logic                   pop;
+  logic [1:0][3:0]        entry_keep;
+  logic [1:0][3:0][127:0] entry_data;
 
-  assign lane_ready = !skid_valid;
-  assign take       = beat_valid && !skid_valid;
-  assign main_free  = !host_tvalid || host_tready;
-  assign main_load  = main_free && (skid_valid || take);
+  assign lane_ready = !full;
+  assign take       = beat_valid && !full;
+  assign pop        = host_tvalid && host_tready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_entry <= 1'b0;
+      read_entry  <= 1'b0;
+    end else begin
+      if (take)
+        write_entry <= !write_entry;
+      if (pop)
+        read_entry <= !read_entry;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       host_tvalid <= 1'b0;
-      skid_valid  <= 1'b0;
-    end else if (main_free) begin
-      host_tvalid <= skid_valid || take;
-      skid_valid  <= 1'b0;
-    end else if (take) begin
-      skid_valid  <= 1'b1;
+      full        <= 1'b0;
+    end else if (take && !pop) begin
+      host_tvalid <= 1'b1;
+      full        <= host_tvalid;
+    end else if (pop && !take) begin
+      host_tvalid <= full;
+      full        <= 1'b0;
     end
   end
 
   // Keep is reset so that no lane is marked before the first beat
   always_ff @(posedge clk) begin
-    if (reset)
-      main_keep <= 4'd0;
-    else if (main_load)
-      main_keep <= skid_valid ? skid_keep : lane_valid;
-  end
-
-  // The output data register is clocked by a gate of its own whose enable
-  // leaves out host_tready: the port arrives late in the cycle and has no
-  // time to reach a gate's enable. Behind the gate, main_free selects between
-  // the new beat and the held one, so host_tready only reaches the data
-  // inputs. Synthesis keeps these flops out of its clock gating, which would
-  // otherwise fold main_free back into a gate of its own.
-  logic data_clk;
-
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (skid_valid || take),
-    .test_enable (1'b0),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    if (main_free)
-      main_data <= skid_valid ? skid_data : beat_data;
-  end
-
-  // The skid register takes every accepted beat and is only marked valid
-  // under a stall, which keeps host_tready off its load enable.
-  always_ff @(posedge clk) begin
-    if (take) begin
-      skid_keep <= lane_valid;
-      skid_data <= beat_data;
+    if (reset) begin
+      entry_keep[0] <= 4'd0;
+      entry_keep[1] <= 4'd0;
+    end else if (take && !write_entry) begin
+      entry_keep[0] <= lane_valid;
+    end else if (take && write_entry) begin
+      entry_keep[1] <= lane_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && !write_entry)
+      entry_data[0] <= beat_data;
+    if (take && write_entry)
+      entry_data[1] <= beat_data;
   end
 
   // ---------------------------------------------------------------------------
   // Host ports
   // ---------------------------------------------------------------------------
 
-  assign host_tdata = main_data;
+  assign host_tdata = entry_data[read_entry];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      host_tkeep[16*lane +: 16] = {16{main_keep[lane]}};
+      host_tkeep[16*lane +: 16] = {16{entry_keep[read_entry][lane]}};
     end
   end
 
