@@ -208,39 +208,12 @@ clock_tree_synthesis \
 set_wire_rc -clock -layer M5
 set_dont_touch $clock_buffers
 
-# The builder leaves some leaf buffers far from their flops, where a wide
-# register stands across the spine (88 um at the gap log's event data, with
-# 79 ps of clock slew). A leaf buffer more than 20 um from the centre of its
-# flops moves there.
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver NULL
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-            set driver $inst
-        } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
-            lassign [$inst getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-        }
-    }
-    if {$driver eq "NULL" || $count == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
-        continue
-    }
-    set centre_x [expr {$sum_x / $count}]
-    set centre_y [expr {$sum_y / $count}]
-    lassign [$driver getLocation] x y
-    if {abs($x - $centre_x) + abs($y - $centre_y) > [dbu 20.0]} {
-        move_cell $driver $centre_x $centre_y
-    }
-}
+# Leaf buffers stay where the builder put them. Moved to the centre of their
+# flops, some stood up to 140 um from their parents, whose wires then set
+# about 100 ps of the latency at both corners, while the delay buffers of
+# other branches shrink by half at FF. On the placement of top_trial13 the
+# move gave an insertion of 672.6 ps, 233.5 ps of skew and a hold TNS of
+# -53,590 ps at FF; without it 602.6 ps, 101.3 ps and -13,962 ps.
 detailed_placement
 set register_tree_inputs {}
 foreach iterm [$root_net getITerms] {
