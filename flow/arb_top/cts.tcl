@@ -611,9 +611,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # The kit's hold buffers are barred with the other small cells, but they
 # take about half as many cells per fix on the scan paths.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
-# Hold repair is capped at a tenth of the cells. The misses it leaves, mostly
-# on the crossings between axil_clk and clk, stay for sign-off to report.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
+# The tree balances at SS with delay buffers, which lose half their delay at
+# FF, while branches of long wires keep theirs, so registers fed from both
+# kinds miss hold at FF (a spine station's two gates, 100 ps apart at FF and
+# level at SS). Capped at a tenth of the cells, hold repair stopped at
+# -56.0 ps with a TNS of -13,962 ps on the placement of top_trial13; with 30%
+# it met hold (+8.1 ps) with 7,672 buffers, and setup stayed at +14.8 ps.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 30} message]} {
     puts "cts: hold repair stopped, $message"
 }
 set_dont_use $::env(TOP_PLACE_DONT_USE)
