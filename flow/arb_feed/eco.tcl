@@ -5,8 +5,6 @@
 source flow/arb_feed/setup.tcl
 load_stage detail_route
 set ::clock_tree_built 1
-read_timing_setup
-free_scan_enable
 set_routing_layers -signal M2-M6 -clock M4-M6
 set block [ord::get_db_block]
 set phase $::env(ARB_FEED_ECO_PHASE)
@@ -44,6 +42,8 @@ if {$phase eq "apply"} {
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+  read_timing_setup
+  free_scan_enable
   set wns [sta::worst_slack -max -scene slow]
   set whs [sta::worst_slack -min -scene fast]
   puts [format "timing eco applied: setup wns %.1f ps (slow), hold wns %.1f ps (fast)" $wns $whs]
@@ -61,6 +61,14 @@ write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, so it is read on the extracted
+# parasitics. Read before extraction, it picked its register on placement
+# estimates and the stage saw +7.5 ps of hold where the final stage and
+# sign-off saw -1.5 ps at the line inputs (feed_route_8).
+read_timing_setup
+free_scan_enable
+
 proc report_eco_timing {label} {
   set wns [sta::worst_slack -max -scene slow]
   set tns [sta::total_negative_slack -max -scene slow]
@@ -77,7 +85,7 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 \
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 \
   -format full_clock_expanded > $report_dir/eco_routed.hold.rpt
 
-if {$wns >= 0 && $whs >= 0} {
+if {$wns >= 0 && $whs >= 3.0} {
   puts "eco: routed timing is met, no change"
   close [open $swap_list w]
   exit
@@ -106,6 +114,64 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
 global_route -end_incremental
+
+# Hold misses are mended by swapping buffers and gates on their paths to the
+# slowest threshold in use, where setup keeps 30 ps, worst miss first. Paths
+# under 3 ps are taken too, since sign-off read the line inputs' hold 0.7 ps
+# worse than this stage (feed_signoff_9).
+proc slowest_master {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> base]} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */${base}R] 0]
+}
+
+set hold_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -scenes fast -slack_max 3.0 -group_path_count 200]
+  if {[llength $ends] == 0} {
+    break
+  }
+  # A path end goes stale once any other timing query runs, so each round
+  # takes the output pins of every path first and judges them after.
+  set paths {}
+  foreach end $ends {
+    set outputs {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      }
+    }
+    lappend paths $outputs
+  }
+  set picks [dict create]
+  foreach outputs $paths {
+    foreach pin $outputs {
+      set cell   [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+        continue
+      }
+      set slow [slowest_master $master]
+      if {$slow eq "" || [get_property $pin slack_max] < 30.0} {
+        continue
+      }
+      dict set picks [get_full_name $cell] [list $cell $slow]
+      break
+    }
+  }
+  set swapped_now 0
+  dict for {name pick} $picks {
+    replace_cell {*}$pick
+    incr swapped_now
+    incr hold_swaps
+  }
+  if {$swapped_now == 0} {
+    break
+  }
+}
+puts "eco: $hold_swaps threshold swaps for hold"
 
 set swapped 0
 set changed {}
