@@ -359,8 +359,10 @@ pending list that holds its latest figure.
        more than 12 ps after the mean (12 buffers in ``feed_route_7``),
        which also removed the buffer at the drop's worst spot.
      - ``feed_signoff_8``: port registers within 34.5 ps at SS, clocks
-       passes every item; the drop reads 0.50086% at another pair of BUFx24
-       clock buffers, still open on pending row ``arb_feed:ir``
+       passes every item; the drop read 0.50086% at another pair of BUFx24
+       clock buffers. The repair stage now holds the tree's clock buffers
+       2.5 um apart, and ``feed_signoff_10`` gives SIGNOFF PASS (VDD
+       0.41971%, port skew 29.5 ps at SS)
    * - C19
      - The top's delay step aimed every flop at the partitions' mean
        register arrival and could not lower the flops that the tree reaches
@@ -379,9 +381,24 @@ pending list that holds its latest figure.
        gate clocked 230 ps before it, its check misses by 62 to 79 ps at SS.
      - M
      - Repair of the enable logic and copies of the gate at its leaves
-       (-26.7 ps, ``top_trial_14``) did not close it. Since commit b566fac
-       the data register has a gate of its own in the RTL, enabled by a
-       waiting beat alone, and ``host_tready`` selects its data.
-     - ``top_route_12`` (stopped in detailed routing): setup +1.5 ps at the
-       tree stage; hold at the 512 data selects -43.8 ps at FF is the new
-       miss, open on pending row ``arb_top:slack``
+       (-26.7 ps, ``top_trial_14``) did not close it. A gate of its own
+       with ``host_tready`` at the data selects (b566fac) moved the miss to
+       hold at those 512 selects (-25.1 ps at FF after global route,
+       ``top_route_12``). Since commit 60d777f the output stage is a
+       two-entry buffer, and ``host_tready`` reaches three flops only.
+     - ``top_trial_15``: no ``host_tready`` path among the worst at the tree
+       stage; the whole top on it is ``top_route_13``
+   * - C21
+     - The top's tree stage moved leaf buffers to the centre of their flops,
+       up to 140 um from their parents. Those wire-dominated branches keep
+       their delay at FF while the delay buffers of other branches lose
+       half of theirs, so registers level at SS stood 100 ps apart at FF
+       (insertion 672.6 ps, skew 233.5 ps, hold TNS -53,590 ps on one
+       placement, ``top_trial_15``).
+     - M
+     - Leaf buffers stay where the tree builder put them, and the tree
+       stage's hold repair may use up to 30% of the cells. A tree whose
+       upper levels are repeated, so that every branch scales alike, is
+       not built.
+     - ``top_trial_15`` (tree stage: 602.6 ps, 101.3 ps, hold +8.1 ps with
+       7,672 buffers; global route hold -6.2 ps)

@@ -515,23 +515,69 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - not reached
      - not reached
      - the host merge's gate no longer limits setup; hold at the 512 host data inputs, which host_tready now selects, -43.8 ps at the tree stage, -34.4 ps at global route before repair and -25.1 ps after it; setup after global route repair -54.7 ps (control_reset_reg to cfg_req[1]_reg); stopped for lack of time (record ``feed_route_7``)
+   * - ``top_function13`` (arb_top, ``signoff run --only lock,design,bench,coverage,mutants -j 4``)
+     - 60d777f
+     - function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lock, design, bench (15 of 15), coverage (3 of 3) and mutants (2 of 2) pass on the host merge's two-entry output buffer; 25 minutes (record ``top_trial_15``)
+   * - ``top_trial_15`` (arb_top tree stage on one placement, ``feed_route_7`` views; called ``top_trial13`` in commit messages)
+     - 60d777f to 2c48a4b
+     - global route
+     - +3.3
+     - 0
+     - -6.2 (fast)
+     - not reached
+     - not reached
+     - tree stage as committed: insertion 672.6 ps, skew 233.5 ps, hold -78.3 ps (TNS -53,590 ps); leaf buffers left in place: 602.6 ps, 101.3 ps, -56.0 ps (TNS -13,962 ps); with hold repair up to 30%: +8.1 ps with 7,672 buffers (record ``top_trial_15``)
+   * - ``feed_route_8`` (arb_feed from repair, clock buffers held 2.5 um apart; ECO again at e7b3c8c)
+     - 114b9a9, e7b3c8c
+     - GDS and views
+     - +17.6
+     - 0
+     - +1.3 (fast)
+     - 0
+     - 0 (router)
+     - 930 of 1,353 clock buffers moved apart, 16 closer than 2.5 um after legalization; 3,457 hold buffers, 560 fanout buffers; ECO reads the SDC on extracted parasitics and makes 6 RVT swaps for hold; 205.7 to 304.9 ps in the slow view (record ``feed_route_8``)
+   * - ``feed_signoff_9`` (arb_feed, whole ``signoff run -j 6`` on ``feed_route_8`` before its ECO swaps)
+     - 114b9a9
+     - sign-off
+     - +17.6
+     - 0
+     - -1.46
+     - 0
+     - drc passes
+     - SIGNOFF FAIL on slack alone (hold -1.46 ps at FF at line_a_tkeep[7]); ir passes (VDD 0.41971%, VSS 0.38586%), clocks passes (port skew 29.5 ps at SS); 49 minutes (record ``feed_route_8``)
+   * - ``feed_signoff_10`` (arb_feed, whole ``signoff run -j 6 --record`` on ``feed_route_8``)
+     - e7b3c8c
+     - sign-off
+     - +17.6
+     - 0
+     - +0.59
+     - 0
+     - drc passes
+     - SIGNOFF PASS: 28 checks pass, six not applicable; VDD 0.41971%, VSS 0.38586%; port skew 29.5 ps at SS; clock-pin slew 57.69 ps at TT; 41,752 cells, 54.84 mW; figures recorded in ``signoff.csv``; 51 minutes (record ``feed_route_8``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
 ``top_route_2.rst``, ``top_route_4.rst``, ``top_route_6.rst``, ``feed_route_4.rst``,
-``top_trial_7.rst``, ``top_route_7.rst``, ``top_trial_10.rst``, ``top_route_10.rst`` and
-``feed_route_7.rst``.
+``top_trial_7.rst``, ``top_route_7.rst``, ``top_trial_10.rst``, ``top_route_10.rst``,
+``feed_route_7.rst``, ``top_trial_15.rst`` and ``feed_route_8.rst``.
 
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)
 from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.
 ``arb_feed_routed.png`` and ``arb_top_routed.png`` come from
 ``make feed-final-picture`` and ``make top-final-picture``, from the final
-databases of ``feed_route_7`` and ``top_route_11``.
+databases of ``feed_route_8`` and ``top_route_11``.
 
 The continuous-integration checks were rehearsed on a clean clone at
-b566fac with an empty home folder (``bash .ci/run``): all seven steps
-passed in 24 minutes, the top's function checks (1,434 s) the longest.
+e7b3c8c with an empty home folder (``bash .ci/run``): all seven steps
+passed in 26 minutes, the top's function checks (1,550 s) the longest.
+A rehearsal at b566fac passed all seven in 24 minutes.
 An earlier rehearsal at b1a25d3 passed all seven in about 22 minutes.
 
 An earlier rehearsal on a clean clone with an

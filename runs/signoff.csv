@@ -9,18 +9,18 @@ arb_feed,bench_msgs_per_cycle,0.9836
 arb_feed,bench_msgs_per_cycle_19b,0.8306
 arb_feed,bench_offered_per_cycle,0.9836
 arb_feed,bench_offered_per_cycle_19b,0.8306
-arb_feed,cell_area_um2,7771.64
+arb_feed,cell_area_um2,7745.95
 arb_feed,core_area_um2,24262.1
 arb_feed,die_area_um2,25626.6
 arb_feed,excepted_endpoints,0
 arb_feed,exceptions,1
-arb_feed,hold_slack_ns,0.002992
+arb_feed,hold_slack_ns,0.000586
 arb_feed,period_ns,1
-arb_feed,power_mw,54.9662
-arb_feed,setup_slack_ns,0.017208
+arb_feed,power_mw,54.8394
+arb_feed,setup_slack_ns,0.017574
 arb_feed,synth_cells,45806
 arb_feed,timed_endpoints,46125
-arb_feed,wire_length_um,332303
+arb_feed,wire_length_um,334733
 arb_top,bench_cycles,27692
 arb_top,bench_drain_msgs_per_cycle,1
 arb_top,bench_idle_end_ns,23446

@@ -31,14 +31,14 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | latency, last line word to first host word | 22 cycles | 12 cycles | bench `test=workload`, same |
 | line and branch coverage | at least 90% | 99.9% and 99.3% (partition), 99.1% and 98.4% (top) | `feed_signoff_7`, `top_signoff_6` |
 | mutants caught | 26 of 30 | 26 of 30 (86.7%) at each level | `feed_signoff_7`, `top_signoff_6` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; clocks passes every item (port skew 34.5 ps against 50 ps at SS) and failed only on its pending row, now removed; ir open (VDD 0.50086% against 0.5%) | `feed_signoff_8`, b566fac |
-| partition setup and hold, routed (sign-off) | WNS at least 0 | +16.8 ps (setup), +1.3 ps (hold) | `feed_signoff_8`, b566fac |
-| partition die | at most 25,900 um2 | 25,627 um2 (160.06 x 160.11 um) | `feed_signoff_8` |
-| partition cells | 92,000 ceiling (46,000 planned) | 41,752 counted by the sign-off size check, with 3,454 hold buffers and 557 fanout buffers from the repair stage | `feed_signoff_8`, `feed_route_7` |
-| partition clock, pin to registers | at most 330 ps (SS) | 203.3 to 320.5 ps (slow view) | `feed_route_7` |
-| partition clock-pin slew | at most 60 ps at TT | passes | `feed_signoff_8` |
-| partition power, workload | | 54.80 mW | `feed_signoff_8` |
-| IR drop, partition | at most 0.5% | 0.50086% on VDD (3.51 mV), 0.45% on VSS (3.15 mV) | `feed_signoff_8`, b566fac |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable | `feed_signoff_10`, e7b3c8c |
+| partition setup and hold, routed (sign-off) | WNS at least 0 | +17.6 ps (setup, SS), +0.59 ps (hold, FF) | `feed_signoff_10`, e7b3c8c |
+| partition die | at most 25,900 um2 | 25,627 um2 (160.06 x 160.11 um) | `feed_signoff_10` |
+| partition cells | 92,000 ceiling (46,000 planned) | 41,752 counted by the sign-off size check, with 3,457 hold buffers and 560 fanout buffers from the repair stage | `feed_signoff_10`, `feed_route_8` |
+| partition clock, pin to registers | at most 330 ps (SS) | 205.7 to 304.9 ps (slow view) | `feed_route_8` |
+| partition clock-pin slew | at most 60 ps at TT | 57.69 ps | `feed_signoff_10` |
+| partition power, workload | | 54.84 mW | `feed_signoff_10` |
+| IR drop, partition | at most 0.5% | 0.41971% on VDD (2.94 mV), 0.38586% on VSS (2.70 mV) | `feed_signoff_10`, e7b3c8c |
 | partition utilization | 54% at the start | 54.01% at the start, 61.37% as built | `make metrics-utilization` on `feed_route_6` |
 | SLVT share | at most 28% at each level | 7.86% (partition), 0.00% (top) | `make metrics-vt` on `feed_route_6`, `top_route_10` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, crossings, equiv, rtl, clocks, routing, drc, lvs and ir among them; open on slack, electrical and levels, each on its pending row | `top_signoff_7`, c3141ac |
@@ -50,28 +50,28 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | clock spread across both levels | at most 100 ps | clk 100.6 ps (SS) and 88.5 ps (FF); axil_clk 101.9 ps (SS) and 60.4 ps (FF), flat | `make metrics` on `top_route_10` |
 | flat setup and hold across both levels | WNS at least 0 | setup -51.9 ps (SS); hold -29.3 ps (SS) and -12.6 ps (FF) in func, -39.2 ps (SS) in shift | `make metrics` on `top_route_10` |
 | partition views against the routed partition | | optimistic by up to 43.3 ps (setup, SS) and 25.3 ps (hold, FF) | `view_error_2` |
-| IR drop, both levels | 2.5% and 0.5%, 3% together | 2.123% (top, on the partition of `feed_route_6`) + 0.501% (partition) = 2.624% | `top_signoff_6`, `feed_signoff_8` |
+| IR drop, both levels | 2.5% and 0.5%, 3% together | 2.123% (top, on the partition of `feed_route_6`) + 0.420% (partition) = 2.543%, the two from different builds | `top_signoff_6`, `feed_signoff_10` |
 | idle power against full load | at most 15% at SS | 12.07% at SS (11.470 mW against 95.000 mW), 4.67% at TT | `idle_power_4` on `top_route_10`, 5d6a14b |
 | flops behind clock gates | at least 90% | 99.95% (partition), 93.89% (top) | `make metrics` on `feed_route_6`, `top_route_10` |
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The RTL
-of both levels was frozen at commit `2bc369d` (design plan, 'RTL freeze');
-one change followed at `b566fac`, the host merge's data register behind a
-clock gate of its own that `host_tready` no longer enables. The RTL passes
-its testbench and has 99% line coverage at both levels.
+The partition is signed off: `feed_signoff_10` gives SIGNOFF PASS on
+`feed_route_8` (commit e7b3c8c). The top is not, and release 1.0 has not
+been made. The RTL of both levels was frozen at commit `2bc369d` (design
+plan, 'RTL freeze'); two changes followed in the host merge, the last at
+`60d777f`, whose output stage is now a two-entry buffer so that
+`host_tready` reaches three flops only. The RTL passes its testbench and
+has 99% line coverage at both levels.
 
-The partition (`feed_route_7`, built from synthesis on an empty build
-folder) has a designed clock tree, scan chains stitched by clock leaf, a
-fanout bound of 32, and a repair stage that bypasses the tree's delay
-buffers while the flops below them arrive more than 12 ps after the mean.
-Its sign-off run `feed_signoff_8` passes 27 checks, slack, electrical,
-routing, drc, lvs, equiv, rtl and mutants among them. The port registers
-now arrive within 34.5 ps of the flops' mean at SS (50.87 ps before), and
-clocks failed only on the pending row that it no longer needed, now
-removed. One miss stays: the static VDD drop, 0.50086% against 0.5%, at a
-pair of BUFx24 clock buffers side by side.
+The partition has a designed clock tree, scan chains stitched by clock
+leaf, a fanout bound of 32, and a repair stage that bypasses the tree's
+delay buffers while the flops below them arrive more than 12 ps after the
+mean and then holds the tree's BUFx24 clock buffers 2.5 um apart. Its
+static drop is 0.42% on VDD and 0.39% on VSS, and its port registers
+arrive within 29.5 ps of the flops' mean at SS. The ECO stage reads the
+SDC on the extracted parasitics and mends the last hold misses by
+threshold swaps.
 
 The top's last whole build and sign-off are `top_route_11` and
 `top_signoff_7` on the partition of `feed_route_6`: SIGNOFF OPEN, 27 checks
@@ -129,13 +129,16 @@ input by `make metrics-selftest` and the `-broken` targets.
 
 Each open item of the sign-off stands in `signoff/pending`. Beyond those:
 
-- `host_tready` no longer enables a clock gate (commit `b566fac`), but it
-  now selects the data of all 512 host data flops, which are clocked about
-  45 ps after the mean clock that its minimum input delay of 0 counts from,
-  while the same pins carry its maximum delay of 550 ps: hold -43.8 ps at
-  FF at the tree stage of `top_route_12`, which hold repair did not close.
-  The fix left is a held beat in a second register chosen by a flop, so
-  that `host_tready` loads a few control flops only.
+- The top's tree balances at SS with delay buffers, which lose half their
+  delay at FF, beside branches of long wire that keep theirs, so registers
+  level at SS can stand 100 ps apart at FF (`top_trial_15`). Leaf buffers
+  now stay where the builder put them and the tree stage's hold repair may
+  use 30% of the cells, which met hold at that stage with 7,672 buffers. A
+  tree with repeated upper levels, which would need far fewer, is not built.
+- The partition's hold at the line inputs passes by 0.59 ps
+  (`feed_signoff_10`): those port registers sit below a leaf buffer that
+  drives a long wire and are clocked about 50 ps after the register that
+  the budgets count from at FF.
 - Extracted, the top's clock arrives about 60 ps later than the tree stage
   estimates, and the insertion starts with a 157.7 ps root buffer
   stage at the channel's foot. Insertion reads 660.4 ps against 600 ps and
@@ -153,8 +156,8 @@ Each open item of the sign-off stands in `signoff/pending`. Beyond those:
   are optimistic by up to 43.3 ps. The top's repair covers the inputs'
   setup share by clock uncertainty at the partitions' clock pins. The hold
   error (up to 25.3 ps at FF) and the outputs' error are not covered.
-- The partition holds 3,454 hold buffers from its repair stage
-  (`feed_route_7`; 5,113 in `feed_route_6`, 13,528 before chains were
+- The partition holds 3,457 hold buffers from its repair stage
+  (`feed_route_8`; 5,113 in `feed_route_6`, 13,528 before chains were
   stitched by clock leaf). The goal of well under 3,000 is not met.
 - The top ECO's routing session routes the whole top again, since routing
   only the touched nets ended on signal 11 (`top_trial_7`).
