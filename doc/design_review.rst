@@ -386,8 +386,9 @@ pending list that holds its latest figure.
        hold at those 512 selects (-25.1 ps at FF after global route,
        ``top_route_12``). Since commit 60d777f the output stage is a
        two-entry buffer, and ``host_tready`` reaches three flops only.
-     - ``top_trial_15``: no ``host_tready`` path among the worst at the tree
-       stage; the whole top on it is ``top_route_13``
+     - ``top_signoff_8``: ``host_tready`` limits neither setup nor hold;
+       the read pointer's path to 38 host outputs misses setup by up to
+       17.3 ps, open on pending row ``arb_top:slack``
    * - C21
      - The top's tree stage moved leaf buffers to the centre of their flops,
        up to 140 um from their parents. Those wire-dominated branches keep

@@ -560,19 +560,37 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - 0
      - drc passes
      - SIGNOFF PASS: 28 checks pass, six not applicable; VDD 0.41971%, VSS 0.38586%; port skew 29.5 ps at SS; clock-pin slew 57.69 ps at TT; 41,752 cells, 54.84 mW; figures recorded in ``signoff.csv``; 51 minutes (record ``feed_route_8``)
+   * - ``top_route_13`` (arb_top on ``feed_route_8`` from synthesis, two-entry host output buffer)
+     - e7b3c8c
+     - GDS
+     - -70.6 (ECO)
+     - -560.1
+     - -8.1 (fast, ECO)
+     - 0
+     - 0 (router)
+     - tree stage +13.4 ps and +8.1 ps with 7,892 hold buffers; global route -11.5 ps and -11.8 ps; 33,611 cells; 92 minutes (record ``top_route_13``)
+   * - ``top_signoff_8`` (arb_top, whole ``signoff run -j 12`` on ``top_route_13``)
+     - e7b3c8c
+     - sign-off
+     - -40.3
+     - -201.6
+     - -44.1 (SS, shift)
+     - 0
+     - drc passes
+     - SIGNOFF FAIL: 26 checks pass, levels (partition PASS) and ir (1.94% and 2.12%) among them; levels fails only on its pending row, now removed; record fails on the cell area, not recorded again; open slack (13 setup, 38 output setup on the read pointer, hold at SS in both modes) and electrical (121 pins); 41 minutes (record ``top_route_13``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
 ``top_route_2.rst``, ``top_route_4.rst``, ``top_route_6.rst``, ``feed_route_4.rst``,
 ``top_trial_7.rst``, ``top_route_7.rst``, ``top_trial_10.rst``, ``top_route_10.rst``,
-``feed_route_7.rst``, ``top_trial_15.rst`` and ``feed_route_8.rst``.
+``feed_route_7.rst``, ``top_trial_15.rst``, ``feed_route_8.rst`` and ``top_route_13.rst``.
 
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)
 from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.
 ``arb_feed_routed.png`` and ``arb_top_routed.png`` come from
 ``make feed-final-picture`` and ``make top-final-picture``, from the final
-databases of ``feed_route_8`` and ``top_route_11``.
+databases of ``feed_route_8`` and ``top_route_13``.
 
 The continuous-integration checks were rehearsed on a clean clone at
 e7b3c8c with an empty home folder (``bash .ci/run``): all seven steps

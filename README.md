@@ -10,7 +10,7 @@ all.
 
 ![Routed top](runs/arb_top_routed.png)
 
-The routed top of `top_route_11` (commit c3141ac): the four partitions in two rows, the spine
+The routed top of `top_route_13` (commit e7b3c8c): the four partitions in two rows, the spine
 between them with the line stations at the west edge, the staging FIFO SRAMs
 and the host merge in the east strip, and the plain channel between the
 columns with the south pins' buffers at its foot.
@@ -41,16 +41,16 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | IR drop, partition | at most 0.5% | 0.41971% on VDD (2.94 mV), 0.38586% on VSS (2.70 mV) | `feed_signoff_10`, e7b3c8c |
 | partition utilization | 54% at the start | 54.01% at the start, 61.37% as built | `make metrics-utilization` on `feed_route_6` |
 | SLVT share | at most 28% at each level | 7.86% (partition), 0.00% (top) | `make metrics-vt` on `feed_route_6`, `top_route_10` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, crossings, equiv, rtl, clocks, routing, drc, lvs and ir among them; open on slack, electrical and levels, each on its pending row | `top_signoff_7`, c3141ac |
-| top setup and hold, routed (sign-off) | WNS at least 0 | setup -52.5 ps (SS, 9 endpoints, one clock gate's enable from host_tready); hold -21.6 ps (SS, 84 endpoints), -15.4 ps (FF, 17) in func, -35.8 ps (SS) in shift | `top_signoff_7`, c3141ac |
-| top die | at most 139,500 um2 | 137,924 um2 (373.14 x 369.63 um) | `top_signoff_7` |
-| top's own cells | 38,000 ceiling (19,000 planned) | 18,886 in synthesis, 30,840 routed with hold, repair and clock delay buffers | `top_route_10` |
-| top power, workload | | 279.74 mW (both levels) | `top_signoff_7` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, levels (on the signed-off partition), crossings, equiv, rtl, clocks, routing, drc, lvs and ir among them; levels failed only on its pending row, now removed; record fails on the cell area (not recorded again); open on slack and electrical | `top_signoff_8`, e7b3c8c |
+| top setup and hold, routed (sign-off) | WNS at least 0 | setup -40.3 ps (SS, 13 endpoints, a spine station's select), output setup -17.3 ps (38 host outputs, the read pointer); hold -25.0 ps (SS), -29.1 ps (FF) in func, -44.1 ps (SS, 33 endpoints) in shift | `top_signoff_8`, e7b3c8c |
+| top die | at most 139,500 um2 | 137,924 um2 (373.14 x 369.63 um) | `top_signoff_8` |
+| top's own cells | 38,000 ceiling (19,000 planned) | 18,986 in synthesis, 33,611 routed with hold, repair and clock delay buffers | `top_route_13`, `top_signoff_8` |
+| top power, workload | | 278.63 mW (both levels) | `top_signoff_8` |
 | clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 660.4 ps (clk) and 678.1 ps (axil_clk) at SS, flat | `make metrics` on `top_route_10` |
 | clock spread across both levels | at most 100 ps | clk 100.6 ps (SS) and 88.5 ps (FF); axil_clk 101.9 ps (SS) and 60.4 ps (FF), flat | `make metrics` on `top_route_10` |
 | flat setup and hold across both levels | WNS at least 0 | setup -51.9 ps (SS); hold -29.3 ps (SS) and -12.6 ps (FF) in func, -39.2 ps (SS) in shift | `make metrics` on `top_route_10` |
 | partition views against the routed partition | | optimistic by up to 43.3 ps (setup, SS) and 25.3 ps (hold, FF) | `view_error_2` |
-| IR drop, both levels | 2.5% and 0.5%, 3% together | 2.123% (top, on the partition of `feed_route_6`) + 0.420% (partition) = 2.543%, the two from different builds | `top_signoff_6`, `feed_signoff_10` |
+| IR drop, both levels | 2.5% and 0.5%, 3% together | 2.12% (top, VSS) + 0.42% (partition, VDD) = 2.54%, added by hand; `make metrics-ir` not run on these builds | `top_signoff_8`, `feed_signoff_10` |
 | idle power against full load | at most 15% at SS | 12.07% at SS (11.470 mW against 95.000 mW), 4.67% at TT | `idle_power_4` on `top_route_10`, 5d6a14b |
 | flops behind clock gates | at least 90% | 99.95% (partition), 93.89% (top) | `make metrics` on `feed_route_6`, `top_route_10` |
 
@@ -73,17 +73,14 @@ arrive within 29.5 ps of the flops' mean at SS. The ECO stage reads the
 SDC on the extracted parasitics and mends the last hold misses by
 threshold swaps.
 
-The top's last whole build and sign-off are `top_route_11` and
-`top_signoff_7` on the partition of `feed_route_6`: SIGNOFF OPEN, 27 checks
-pass, and every miss is on its pending row: slack (setup -52.5 ps on the
-host merge's clock gate, hold -21.6 ps at SS), electrical (107 slew pins at
-SS) and levels. The own checks were run on `top_route_10`. The top was
-built again on `feed_route_7` with the RTL change (`top_route_12`) and
-stopped in detailed routing: the tree stage's setup reads +1.5 ps
-where `top_route_10` read -79.1 ps, and hold at the 512 host data inputs,
-which `host_tready` now selects, is the new miss (-43.8 ps at FF at the tree
-stage, -25.1 ps after global route repair, where setup read -54.7 ps on the
-control reset's path to `cfg_req[1]_reg`).
+The top's last whole build and sign-off are `top_route_13` and
+`top_signoff_8`, on the signed-off partition: 26 checks pass, levels and
+ir among them. `host_tready` no longer limits it. Open are slack (setup
+-40.3 ps at a spine station's select, output setup -17.3 ps at 38 host
+outputs driven through the new read pointer, hold at the timestamp and
+AXI4-Lite ports, -44.1 ps at SS in shift mode) and electrical (121 slew
+pins at SS); record fails on the cell area, which was not recorded again.
+The own checks (`make metrics`) were last run on `top_route_10`.
 
 ## Documents
 
