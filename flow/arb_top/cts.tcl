@@ -125,8 +125,8 @@ $divider_clock disconnect
 # Root
 # ==============================================================================
 
-# The channel above the clk pin is plain but for a few rows at its south
-# end, where a pin buffer drives the wire up to the spine's first row. The
+# The clk pin's buffer at the channel's foot drives the trunk's wide wire up
+# the channel to the spine's first row, with no repeater on the way. The
 # root buffers stand there. The register tree's root buffer takes every
 # remaining load of the clk port, and the divider stands beside it.
 set foot_y [expr {$spine_y0 + [dbu 0.540]}]
@@ -224,6 +224,106 @@ set_dont_touch $clock_buffers
 # move gave an insertion of 672.6 ps, 233.5 ps of skew and a hold TNS of
 # -53,590 ps at FF; without it 602.6 ps, 101.3 ps and -13,962 ps.
 detailed_placement
+
+# ==============================================================================
+# Far sinks
+# ==============================================================================
+
+# The builder's clusters keep to their diameter but for stragglers: on
+# top_route_14 89 flops stood over 35 um from their leaf buffer, and one,
+# 90 um from it on a leaf net that spanned 115 um of the east strip, broke
+# the clock slew limit at TT (63.7 ps against 60 ps, top_signoff_9). A flop
+# more than 35 um from its leaf buffer moves to the nearest leaf net of the
+# same branch: one with the same gate or root above it and the same number
+# of tree buffers, so that it keeps its enable and its depth. It moves only
+# where that leaf's buffer is at least 10 um nearer and drives at most 20
+# flops.
+proc tree_source {net} {
+    set depth 0
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+            return [list [$net getName] $depth]
+        }
+        set input [[$driver findITerm A] getNet]
+        if {$input eq "NULL"} {
+            return [list [$net getName] $depth]
+        }
+        set net $input
+        incr depth
+    }
+}
+proc flop_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+            [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+set leaf_groups [dict create]
+set leaf_driver [dict create]
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]] || ![llength [flop_clock_pins $net]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set leaf_driver $net [[$iterm getInst] getLocation]
+        }
+    }
+    if {[dict exists $leaf_driver $net]} {
+        dict lappend leaf_groups [tree_source $net] $net
+    }
+}
+set far_limit [dbu 35.0]
+set far_gain  [dbu 10.0]
+set far_moved 0
+set far_left  0
+set far_worst 0
+dict for {source nets} $leaf_groups {
+    foreach net $nets {
+        lassign [dict get $leaf_driver $net] dx dy
+        foreach iterm [flop_clock_pins $net] {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$distance <= $far_limit} {
+                continue
+            }
+            set best NULL
+            set best_distance $distance
+            foreach other $nets {
+                if {$other eq $net || [llength [flop_clock_pins $other]] >= 20} {
+                    continue
+                }
+                lassign [dict get $leaf_driver $other] ox oy
+                set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+                if {$other_distance < $best_distance} {
+                    set best $other
+                    set best_distance $other_distance
+                }
+            }
+            if {$best ne "NULL" && $best_distance + $far_gain <= $distance} {
+                $iterm disconnect
+                $iterm connect $best
+                incr far_moved
+                set distance $best_distance
+            } else {
+                incr far_left
+            }
+            set far_worst [expr {max($far_worst, $distance)}]
+        }
+    }
+}
+puts [format "cts: %d far flops moved to a nearer leaf of their branch, %d left, farthest now %.1f um" \
+    $far_moved $far_left [microns $far_worst]]
 set register_tree_inputs {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {

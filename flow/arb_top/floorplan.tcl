@@ -194,35 +194,50 @@ tapcell \
     -tapcell_master $::env(TAP_CELL_NAME) \
     -endcap_master  $::env(TAP_CELL_NAME)
 
-# The channel between the columns is kept plain. tapcell cuts the rows again
-# and leaves short pieces in the channel beside the spine, so the channel's
-# rows and their taps are removed once the taps are in. Rows stay at the
-# south edge for the pin buffers of the clock and of the south ports, since a
-# port's own drive up the 165 um channel cost the clock 125 ps and broke the
-# slew limit on the AXI4-Lite inputs (top_signoff_3). About 140 input buffers
-# with their padding take some 70 um of row, and 24 rows of the 10 um channel
-# give over 200 um.
+# The channel between the north partitions is kept plain. tapcell cuts the
+# rows again and leaves short pieces there beside the spine, so its rows and
+# their taps are removed once the taps are in. The channel between the south
+# partitions keeps its rows: the south ports' nets run 165 um up it to the
+# spine, and with rows only at its foot their repair found no place for a
+# repeater or a hold buffer, so 46 pins broke the slew limit at SS and the
+# AXI4-Lite inputs missed hold in shift by 41.3 ps (top_signoff_9), where the
+# legalizer refused the hold buffers by the ports (DPL-0036). A port's drive
+# up the bare channel had cost the clock 125 ps and broken the slew limit on
+# the AXI4-Lite inputs before (top_signoff_3). The foot's 24 rows hold the
+# ports' own buffers, and the rows above them are blocked for global
+# placement here and opened for repair in the placement stage.
 set foot_count 24
 set channel_x0 [ord::microns_to_dbu [expr {$west_x + $feed_width}]]
 set channel_x1 [ord::microns_to_dbu $east_x]
 set foot_rows  [expr {$core_y0 + $foot_count * $row_height}]
-set foot_y1    [ord::microns_to_dbu $foot_rows]
+set north_y0   [ord::microns_to_dbu [expr {($spine_y0 + $spine_y1) / 2}]]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) &&
-        [$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1 && [$box yMin] >= $foot_y1} {
+        [$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1 && [$box yMin] >= $north_y0} {
         odb::dbInst_destroy $inst
     }
 }
+set south_rows 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1 && [$box yMin] >= $foot_y1} {
-        odb::dbRow_destroy $row
+    if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1} {
+        if {[$box yMin] >= $north_y0} {
+            odb::dbRow_destroy $row
+        } else {
+            incr south_rows
+        }
     }
 }
+if {$south_rows < 500} {
+    error "floorplan: the south channel has $south_rows rows, expected over 500"
+}
+puts "floorplan: $south_rows rows in the south channel"
 
 # Global placement ignores missing rows, and cells that it leaves in the
-# channel were legalized up to 160 um away. Hard blockages keep them out.
+# channel were legalized up to 160 um away. Hard blockages keep them out:
+# the north one for good, the south one above the foot until the placement
+# stage's repair.
 foreach {y0 y1} [list $foot_rows $spine_y0 $spine_y1 $core_y1] {
     odb::dbBlockage_create $block $channel_x0 [ord::microns_to_dbu $y0] \
         $channel_x1 [ord::microns_to_dbu $y1]

@@ -133,9 +133,10 @@ foreach inst [$block getInsts] {
 }
 set spine_halo [ord::microns_to_dbu 2.0]
 
-# The channel between the south partitions keeps rows at its foot, below the
-# south pins, for those pins' buffers. Its bounds come from the partitions and
-# the rows that the floorplan left there.
+# The channel between the south partitions has rows all the way up. Its
+# foot, below the south pins' blockage, is for those pins' buffers, and the
+# rest opens to repair's buffers after global placement. Its bounds come
+# from the partitions and the floorplan's blockage.
 set channel_x0 [[$block getCoreArea] xMin]
 set channel_x1 [[$block getCoreArea] xMax]
 foreach inst [$block getInsts] {
@@ -149,19 +150,32 @@ foreach inst [$block getInsts] {
         set channel_x1 [$box xMin]
     }
 }
-set foot_y1 [[$block getCoreArea] yMin]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1 && [$box yMax] <= $spine_y0} {
-        set foot_y1 [expr {max($foot_y1, [$box yMax])}]
+set channel_blockage NULL
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {abs([$box xMin] - $channel_x0) < 10 && abs([$box xMax] - $channel_x1) < 10 &&
+        abs([$box yMax] - $spine_y0) < 10} {
+        set channel_blockage $blockage
     }
 }
-if {$channel_x1 <= $channel_x0 || $foot_y1 <= [[$block getCoreArea] yMin]} {
-    error "place: no rows found at the foot of the south channel"
+if {$channel_x1 <= $channel_x0 || $channel_blockage eq "NULL"} {
+    error "place: no blockage found over the south channel"
 }
-puts [format "place: channel foot %.3f to %.3f um wide, %.3f um high" \
+set foot_y1 [[$channel_blockage getBBox] yMin]
+set channel_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1 && [$box yMin] >= $foot_y1 &&
+        [$box yMax] <= $spine_y0} {
+        incr channel_rows
+    }
+}
+if {$foot_y1 <= [[$block getCoreArea] yMin] || $channel_rows == 0} {
+    error "place: no rows found in the south channel above its foot"
+}
+puts [format "place: channel %.3f to %.3f um wide, foot %.3f um high, %d rows above it" \
     [ord::dbu_to_microns $channel_x0] [ord::dbu_to_microns $channel_x1] \
-    [ord::dbu_to_microns [expr {$foot_y1 - [[$block getCoreArea] yMin]}]]]
+    [ord::dbu_to_microns [expr {$foot_y1 - [[$block getCoreArea] yMin]}]] $channel_rows]
 
 # A cell over a partition goes into the spine at the same x. A port's own
 # buffer that lies below the top of the channel's foot rows goes into the
@@ -183,9 +197,10 @@ proc on_signal_port {inst} {
 }
 proc move_to_spine {} {
     global block column_x0 column_x1 spine_y0 spine_y1 spine_halo
-    global channel_x0 channel_x1 foot_y1
+    global channel_x0 channel_x1 foot_y1 channel_open
     set moved 0
     set footed 0
+    set kept 0
     foreach inst [$block getInsts] {
         if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
             continue
@@ -194,6 +209,14 @@ proc move_to_spine {} {
         set width  [[$inst getMaster] getWidth]
         set height [[$inst getMaster] getHeight]
         if {$x < $column_x0 || $x > $column_x1} {
+            continue
+        }
+        # Once the channel is open, repair's buffers and inverters in it
+        # stay: they are the south nets' repeaters.
+        if {$channel_open && $x >= $channel_x0 && $x + $width <= $channel_x1 &&
+            $y >= $foot_y1 && $y + $height <= $spine_y0 &&
+            [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            incr kept
             continue
         }
         if {$y + $height <= $foot_y1 && [on_signal_port $inst]} {
@@ -211,8 +234,9 @@ proc move_to_spine {} {
             incr moved
         }
     }
-    puts "place: $moved cells moved into the spine, $footed into the channel's foot"
+    puts "place: $moved cells moved into the spine, $footed into the channel's foot, $kept repeaters kept in the channel"
 }
+set channel_open 0
 
 # The placer's timing mode is left off. Its trial rebuffering stopped on this
 # netlist twice, once on an assertion in the required-time search and once on
@@ -286,6 +310,11 @@ source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
 # Slew repair chains buffers in series along a wide net. The host merge's
 # skid valid, which selects every lane's 128 bits, came out 13 buffers deep
 # and 320 ps late, so setup repair follows to rebuild such nets as trees.
+# The channel opens to repair: its rows above the foot take the south nets'
+# repeaters, and the legalizer may put the later stages' buffers there too.
+odb::dbBlockage_destroy $channel_blockage
+set channel_open 1
+
 estimate_parasitics -placement
 repair_design
 move_to_spine

@@ -15,6 +15,23 @@ select -set select_copies \
 select -assert-count 48 @select_copies
 setattr -set keep 1 @select_copies
 
+# The clock and reset unit has one reset register for each region and each
+# partition. Equal bits of one register merge before any keep applies, and
+# one flop drove the reset of all four partitions through 139 ps of wire and
+# buffers: flat timing failed setup by 4.7 ps at SS from it into u_feed0
+# (metrics14 on top_route_14). The registers are split into single-bit flops
+# ahead of synthesis, and those are kept.
+select -set reset_copies \
+    clock_reset*/w:feed_rst_n clock_reset*/w:line_reset clock_reset*/w:stream_reset \
+    clock_reset*/w:control_reset %u %u %u {%ci1:+[Q]} {t:$dff} %i
+select -assert-count 4 @reset_copies
+techmap @reset_copies
+select -set reset_flops \
+    clock_reset*/w:feed_rst_n clock_reset*/w:line_reset clock_reset*/w:stream_reset \
+    clock_reset*/w:control_reset %u %u %u {%ci1:+[Q]} {t:$_DFF_P_} %i
+select -assert-count 7 @reset_flops
+setattr -set keep 1 @reset_flops
+
 # ==============================================================================
 # Coarse and fine synthesis
 # ==============================================================================
