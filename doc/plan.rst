@@ -318,6 +318,14 @@ partition's latency leaves room for. Each SRAM clock of the top leads its
 flops by 30 to 45 ps through a buffer of its own, as in the partition, so
 that its inputs meet their 50 ps of hold with few buffers.
 
+The tree builder keeps its clusters to their diameter of 30 um but for
+stragglers: on ``top_route_14`` 89 flops stood over 35 um from their leaf
+buffer, one 90 um away on a leaf net that spanned 115 um and broke the
+clock-pin slew limit at TT. After the builder, a flop more than 35 um from
+its leaf buffer moves to the nearest leaf net under the same gate or root
+and at the same depth, where that one is at least 10 um nearer and drives
+at most 20 flops.
+
 The partition's own sinks spread over about 100 ps at SS (202.9 to 313.5 ps
 from the clock pin in the slow view of ``feed_route_6``, the SRAMs led on
 purpose), so the spread across both levels cannot fall below that of one
@@ -388,7 +396,11 @@ Each clock domain has its own reset, and a reset of one domain alone does as
 follows.
 
 * A core reset (``rst_n``) is synchronized on ``clk`` and delivered to every
-  partition as a registered synchronous reset. It also clears the divider
+  partition as a registered synchronous reset, from a register of its own
+  beside each partition and one for each region of the top. Their bits are
+  equal, so synthesis keeps them apart: merged, one flop drove all four
+  partitions' resets, and flat timing missed setup by 4.7 ps from it into
+  ``u_feed0`` (``metrics14``). It also clears the divider
   while ``scan_en`` is low, so ``axil_clk`` and ``axil_clk_out`` stop, and
   resets the AXI4-Lite slave. The line stations discard input and
   ``host_tvalid`` stays low. Each partition's root gate is held open during
@@ -431,12 +443,20 @@ south edge      ``axil_*``, ``ts_value``, ``clk``, resets and scan, below the
                 vertical channel
 ==============  ===============================================================
 
-The columns are separated by a plain channel of at most 10 um. The top routes
+The columns are separated by a channel of at most 10 um. The top routes
 to M7, which is vertical, so no net crosses a partition east to west, and
-every net between partitions and the edges runs in the spine.
+every net between partitions and the edges runs in the spine. The channel
+between the north partitions has no rows. The one between the south
+partitions carries the south ports' nets and the clock trunk 162 um up to
+the spine, and has rows all the way up: its foot of 24 rows holds the
+ports' own buffers, and the rows above are blocked for global placement and
+opened to repair afterwards, so that those nets get repeaters and hold
+buffers along the way. With rows at the foot alone, repair found no place
+for either, 46 pins broke the slew limit at SS and the AXI4-Lite inputs
+missed hold in shift by 41.3 ps (``top_signoff_9``).
 
 The die is sized from the partition's abstract, as derived below. Across,
-it holds two partitions, the plain channel and the east strip (a 2 um gap,
+it holds two partitions, the channel and the east strip (a 2 um gap,
 the staging FIFO column and a 20 um band for the merge). The channel is the
 widest gap up to 10 um that puts the east partitions' pins on the top's M5
 tracks. Up, it holds two partitions and a spine of at least 45 um. The core
