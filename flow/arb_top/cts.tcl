@@ -322,8 +322,28 @@ dict for {source nets} $leaf_groups {
         }
     }
 }
-puts [format "cts: %d far flops moved to a nearer leaf of their branch, %d left, farthest now %.1f um" \
-    $far_moved $far_left [microns $far_worst]]
+# A leaf buffer whose flops have all moved drives nothing, and goes. Left
+# in, it had no flop to judge its delay by, and the balancing below took
+# its allowance as unbounded.
+set far_emptied 0
+dict for {net location} $leaf_driver {
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        } elseif {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$loads == 0 && $driver ne "NULL"} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr far_emptied
+    }
+}
+puts [format "cts: %d far flops moved to a nearer leaf of their branch, %d left, farthest now %.1f um, %d emptied leaf buffers removed" \
+    $far_moved $far_left [microns $far_worst] $far_emptied]
 set register_tree_inputs {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -531,6 +551,10 @@ proc delay_pins {pins count location {last_master ""}} {
 # late flop adds to the insertion and an early one only to the skew.
 proc delay_count {allowance} {
     global delay_step
+    # No flop below a net leaves its allowance unbounded, and it takes none.
+    if {$allowance >= 1e8} {
+        return 0
+    }
     return [expr {max(0, int(round($allowance / $delay_step - 0.3)))}]
 }
 
