@@ -130,18 +130,23 @@ proc report_phase {step} {
         [expr {$kind eq "max" ? "setup" : "hold"}] $wns $tns $::env(TOP_CORNER) $slew_pins]
 }
 
-# Buffers that repair puts on the south ports' nets up the channel between
-# the south partitions stand where no row is, and the channel's 24 rows at
-# its foot are full: 28 of them stopped the legalizer in the slew session of
-# top_route_14 (DPL-0036). A new buffer more than 3 um from any row is taken
-# out again, and its net keeps the driver that it had.
+# Buffers that repair put on the south ports' nets up the channel between
+# the south partitions stood where no row was, when the channel had rows at
+# its foot alone: 28 of them stopped the legalizer in the slew session of
+# top_route_14 (DPL-0036). A new buffer more than 3 um from any row, across
+# or along it, is taken out again, and its net keeps the driver that it had.
+# Judged along the rows' height alone, the rule took out the hold buffers
+# that repair puts at the line ports, which stand in the die's margin west
+# of the first site (219 of 252 in the fast hold session of top_route_15,
+# which then left the line and timestamp inputs at -35 to -62 ps).
 proc remove_rowless_buffers {before} {
     set block [ord::get_db_block]
     set reach [expr {3 * [$block getDbUnitsPerMicron]}]
     set rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        lappend rows [list [$box xMin] [$box xMax] [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
+        lappend rows [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] \
+            [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
     }
     set names {}
     foreach inst [$block getInsts] {
