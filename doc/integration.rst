@@ -161,23 +161,23 @@ delays of one input port.
 1.4 Read-back results
 -------------------------------------------------------------------------------
 
-The partition's set was made by ``make handoff-feed`` with the checkout at
-``5c01668`` and uncommitted changes, so its manifest is marked dirty. Every
-flow stage reported its inputs unchanged, so the set comes from the
-partition build that those sources made, which Cataract-ARB runs does not
-yet name. Its read-back gave the figures below.
+The partition's set was made by ``make handoff-feed HANDOFF_FEED_RUN=feed_route_8``
+on a clean checkout at ``ec03e1a``. Every flow stage reported its inputs
+unchanged, so the set holds the views of ``feed_route_8``, the database that
+``feed_signoff_10`` and ``feed_signoff_11`` signed off. ``make
+handoff-check-feed`` on it gave the figures below.
 
 ==========  ===================================================================
 View        ``make handoff-check-feed``
 ==========  ===================================================================
-manifest    11 files match their sizes and hashes
 LEF         160.056 x 160.110 um, 488 signal pins, VDD and VSS
 Liberty     490 pins and 738 arcs at each of SS, TT and FF
-netlist     51,777 instances, 8,749 scan flops, 8 chains driven
+netlist     51,474 instances, 8,749 scan flops, 8 chains driven
 SPEF        every loaded driver annotated, 579 drivers without load
 GDS         top cell ``arb_feed``, 34 layers, routing M1 to M6, extent equal
             to the die
-SDC         functional, shift and budget files clean
+SDC         functional, shift and budget files: one clock each, check_setup
+            clean
 pins        488 pins equal to the final database
 ==========  ===================================================================
 
