@@ -238,7 +238,10 @@ pending list that holds its latest figure.
        12 ps early to cover the views' error at the timestamp inputs.
      - ``metrics14`` on ``top_route_14``: setup -4.7 ps at SS (4
        endpoints), func hold +1.3 ps at SS and -0.1 ps at FF, shift hold
-       -41.3 ps; open, pending row ``own_flat_timing``
+       -41.3 ps. ``metrics15`` on ``top_route_15``: setup -4.6 ps at SS
+       (2 endpoints, ``host_tdata[399]``), hold -17.1 ps at SS in both
+       modes (35 endpoints), hold at FF met (+3.8 ps); open, pending row
+       ``own_flat_timing``
    * - C7
      - Each south input's BUFx4 at the channel's foot drives the 165 um
        channel wire up to the spine, with no row on the way, and 91 pins
@@ -249,10 +252,13 @@ pending list that holds its latest figure.
      - The port buffers stand at the channel's foot (``top_route_6``), and
        the ECO repairs slew a second time on the routed top. Repair's
        buffers on these nets find no row in the channel and are taken out
-       again (246 in ``top_route_14``). Rows inside the channel, or these
-       nets on M7 over the partitions, is still to come.
-     - ``top_signoff_9``: 46 pins at SS (121 in ``top_signoff_8``); open,
-       pending row ``arb_top:electrical``
+       again (246 in ``top_route_14``). Since 0d0aa1d the channel has rows
+       up to the spine, opened to repair after global placement. Placement
+       repair put only 23 repeaters there, and the ECO's slew sessions,
+       which judge SS alone, end before the last full route.
+     - ``top_signoff_10``: 62 pins at SS, 58 at TT and 83 at FF (worst
+       ``_23515_/A`` at 0.434 ns, a south input's BUFx8 at the foot
+       driving 165 um); open, pending row ``arb_top:electrical
    * - C8
      - With the top's flops first on each chain, the stitched netlist
        drives ``u_feed0/scan_in[k]`` from a top flop. Sign-off lists only
@@ -439,14 +445,57 @@ pending list that holds its latest figure.
      - ``scan_en`` is held high at the flops' scan enables alone, and the
        gates' SE is left untimed (c6fb525). The session then reads
        -59.1 ps, but its hold buffers by the ports find no free row.
-     - open, pending row ``arb_top:slack``; no whole top built on it
+     - ``top_route_15``: the shift sessions read -56.9 ps before and
+       +8.0 ps after their repair; ``top_signoff_10`` meets shift hold at
+       the AXI4-Lite inputs, and its only hold miss is the scan path of
+       C26
    * - C24
      - The partition's own clock sinks spread over 100 ps at SS (SRAMs led
        from 526.6 ps, registers 539.4 to 626.7 ps), the whole of the
        skew limit across both levels (``metrics13``).
      - M
-     - Open. The top's insertion now passes with the wide trunk rule
-       (580.0 ps), and a tighter partition tree needs the partition to be
-       built and signed off again.
-     - ``metrics14``: clk skew 103.8 ps at SS, 71.6 ps at FF; open,
-       pending row ``own_clock_tree``
+     - The partition's own spread is unchanged. The top's own flops now
+       spread over 72.6 ps at SS in the flow's figures (490.0 to
+       562.6 ps), against 108.9 ps on ``top_route_14``: the far-sink rule
+       (C25) took the long leaf wires off the latest ones. That leaves the
+       spread across both levels within the limit.
+     - ``metrics14``: clk skew 103.8 ps at SS, 71.6 ps at FF.
+       ``metrics15`` on ``top_route_15``: 91.2 ps at SS and 67.2 ps at FF,
+       which pass
+   * - C25
+     - The top's tree builder kept its clusters to their diameter but for
+       stragglers: 89 flops stood over 35 um from their leaf buffer, one
+       90 um away on a leaf net that spanned 115 um of the east strip, and
+       its clock pin reached 63.7 ps of slew at TT (``top_signoff_9``).
+     - M
+     - A flop over 35 um from its leaf buffer moves to the nearest leaf
+       net of the same gate or root at the same depth (0d0aa1d); 98 moved
+       on ``top_route_15`` and none stayed over 35 um. A net with no scan
+       flop below takes no delay buffer (ec03e1a).
+     - ``top_signoff_10``: clocks passes, 16 of 16 items
+   * - C26
+     - Synthesis merged the clock and reset unit's reset registers, whose
+       bits are equal, into one flop for the four partitions and one for
+       the regions. The partitions' reset then ran from one flop across
+       the spine, and flat setup missed by 4.7 ps from it into
+       ``u_feed0`` (``metrics14``).
+     - M
+     - The seven registers are split into single-bit flops before
+       synthesis and kept (0d0aa1d); each partition's reset flop stands
+       beside its ``rst_n`` pin.
+     - ``metrics15``: no reset path among the flat setup misses
+   * - C27
+     - The top's ECO repairs hold and slew on the first round's routed
+       top and then routes every net again, which moves the figures that
+       it repaired: a scan path from ``u_feed3/scan_out[4]`` read +8.0 ps
+       after the slow hold session and -5.4 ps in sign-off, and slew at SS
+       read no pin after the slew session and 62 pins in sign-off; no
+       session repairs slew at FF (83 pins). Flat timing reads the same
+       scan path 11.7 ps worse than the views do (``top_signoff_10``,
+       ``metrics15``).
+     - S
+     - Open. Routing only the changed nets, a margin that covers the last
+       route, repeaters at placement on the south ports' channel nets and
+       a slew session at FF are the fixes left.
+     - open, pending rows ``arb_top:slack``, ``arb_top:electrical`` and
+       ``own_flat_timing``

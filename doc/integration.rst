@@ -183,10 +183,26 @@ pins        488 pins equal to the final database
 
 ``make handoff-check-broken`` on that set failed each of its six damaged
 views on that view alone. The top's final database did not exist when these
-notes were written, so ``make handoff-top`` and ``make handoff-check-top``
-have only been run on a trial: the clock tree database of an earlier top
-build with placement-estimated parasitics and a GDS merged from it, where
-every read-back passed. No top set has been made from a routed top.
+notes were written at first. The top's set was then made by ``make
+handoff-top HANDOFF_TOP_RUN=top_route_15`` on a clean checkout at
+``4def5dd``, from the routed top that ``top_signoff_10`` judged (not
+signed off, see 'Known limitations'). ``make handoff-check-manifest
+handoff-check-top`` on it gave the figures below.
+
+==========  ===================================================================
+View        ``make handoff-check-top``
+==========  ===================================================================
+manifest    21 files of both levels match their sizes and hashes
+LEF         373.140 x 369.630 um, 1,356 signal pins, VDD and VSS
+Liberty     1,358 pins and 1,887 arcs at each of SS, TT and FF
+netlist     33,247 instances, 6,522 scan flops, 9 chains driven
+SPEF        every loaded driver annotated, 598 drivers without load
+GDS         top cell ``arb_top``, 47 layers, routing M1 to M9, extent equal
+            to the die
+SDC         functional and shift files, three clocks each, check_setup clean
+            but for the items listed as by design
+pins        1,356 pins equal to the final database
+==========  ===================================================================
 
 1.5 Pin files
 -------------------------------------------------------------------------------
@@ -290,24 +306,25 @@ ordinary synchronous paths.
 The insertion delay from the ``clk`` pin is limited to 600 ps to any
 ``clk`` sink and to 710 ps through the divider, and the spread of arrivals
 over the sinks of one clock across both levels to 100 ps. The last recorded
-figures (``make metrics`` on ``top_route_10`` with ``feed_route_6``, flat,
-with each copy's parasitics) are listed below.
+figures (``make metrics-clock-tree`` on ``top_route_15`` with
+``feed_route_8``, ``metrics15``, flat, with each copy's parasitics) are
+listed below.
 
 ============================  ==========  ==========================================
-Figure                        Limit       ``top_route_10``
+Figure                        Limit       ``top_route_15``
 ============================  ==========  ==========================================
-``clk`` insertion             600 ps      660.4 ps (SS)
-``axil_clk`` insertion        710 ps      678.1 ps (SS)
-``clk`` spread                100 ps      100.6 ps (SS), 88.5 ps (FF)
-``axil_clk`` spread           100 ps      101.9 ps (SS), 60.4 ps (FF)
-divider flop                  -           169.8 ps early, 192.0 ps late (SS)
+``clk`` insertion             600 ps      562.7 ps (SS)
+``axil_clk`` insertion        710 ps      580.5 ps (SS)
+``clk`` spread                100 ps      91.2 ps (SS), 67.2 ps (FF)
+``axil_clk`` spread           100 ps      95.9 ps (SS), 54.7 ps (FF)
+divider flop                  -           93.5 ps early, 107.8 ps late (SS)
 ============================  ==========  ==========================================
 
 The divider flop is a clock source, not a ``clk`` sink, and is reported on
 its own line. The top's flops are delayed up to the latest of them and the
-trunk brings the partitions' registers up to them, so the trunk takes about
-325 ps to the partition pins, more than the plan's 220 ps share. The
-insertion misses 600 ps and the spread misses 100 ps at SS; both are open
+trunk brings the partitions' registers up to them; the trunk reaches the
+partition pins at about 233 ps at SS in the flow's figures. Insertion and
+spread pass at both corners, the spread with 8.8 ps to spare at SS
 (design plan, 'Clocks').
 
 
@@ -360,20 +377,20 @@ them.
 =========  ===============  ===========================================  ==============
 Chain      Clock            Path                                         Flops
 =========  ===============  ===========================================  ==============
-0 to 7     ``clk``          ``scan_in[k]``, chain k of ``u_feed0`` to    5,154 to 5,194
-                            ``u_feed3`` and a share of the top's own     (``top_route_10``)
+0 to 7     ``clk``          ``scan_in[k]``, chain k of ``u_feed0`` to    5,160 to 5,200
+                            ``u_feed3`` and a share of the top's own     (``top_route_15``)
                             ``clk`` flops, ``scan_out[k]``
 8          ``axil_clk``     ``scan_in[8]``, the top's ``axil_clk``       92
-                            flops, ``scan_out[8]``                       (``top_route_10``)
+                            flops, ``scan_out[8]``                       (``top_route_15``)
 k of a     ``clk``          chain k of one partition                     1,093 or 1,094
 partition                                                                (``feed_route``)
 =========  ===============  ===========================================  ==============
 
 The order of chains 0 to 7 above is that of the design plan under
 'Top-level chains': each runs through the four partitions first and ends on
-798 of the top's own flops. ``make scan-flush-top`` on ``top_route_10``
-shifted every chain of the routed netlist with no mismatch (41,472 scan
-flops, all in chains).
+about 800 of the top's own flops. ``make scan-flush-top`` on
+``top_route_15`` shifted every chain of the routed netlist with no mismatch
+(41,518 scan flops, all in chains).
 
 
 6. Power
@@ -419,9 +436,9 @@ are estimates.
 ==============  ==========  ===================================
 Level           Limit       Last recorded
 ==============  ==========  ===================================
-top             2.5%        1.97% (``top_signoff_5``)
-partition       0.5%        0.39% (``feed_signoff_4``)
-both            3%          2.36% (``make metrics-ir``)
+top             2.5%        1.94% on VDD, 2.12% on VSS (``top_signoff_10``)
+partition       0.5%        0.42% on VDD, 0.39% on VSS (``feed_signoff_10``)
+both            3%          2.118% + 0.420% = 2.538% (``make metrics-ir``, ``metrics15``)
 ==============  ==========  ===================================
 
 
@@ -483,23 +500,27 @@ listed below. ``signoff/pending`` holds each with its figure and cause.
 =================================  ============================================  ==================
 Item                               Figure                                        Run
 =================================  ============================================  ==================
-top setup, SS                      -56.4 ps, 18 endpoints                        ``top_signoff_5``
-top hold, FF                       -11.2 ps, 60 endpoints                        ``top_signoff_5``
-top slew over 0.32 ns, SS          91 pins, the south ports' channel wires       ``top_signoff_5``
-flat setup across both levels      -67.9 ps, 26 endpoints                        ``top_route_6``
-flat hold across both levels       -12.1 ps, 166 endpoints                       ``top_route_6``
-``clk`` insertion and spread       651.7 ps and 507.1 ps (SS)                    ``top_route_6``
-partition clock pin slew, TT       69.97 ps against 60 ps on one pin             ``feed_signoff_4``
-top mutants                        25 of 30 caught against 26                    ``top_signoff_5``
-equivalence and RTL compare        open on the partitions' scan inputs, which    ``top_signoff_5``
-                                   the sign-off command cannot list
+top hold, SS                       -5.4 ps, 2 endpoints, one scan path from      ``top_signoff_10``
+                                   ``u_feed3/scan_out[4]``, both modes
+top slew over 0.32 ns              62 pins at SS, 58 at TT, 83 at FF, the        ``top_signoff_10``
+                                   south ports' channel nets and the scan
+                                   enable's fan-out
+flat setup across both levels      -4.6 ps at SS, 2 endpoints                    ``metrics15``
+                                   (``host_tdata[399]``)
+flat hold across both levels       -17.1 ps at SS, 35 endpoints, both modes      ``metrics15``
+partition views                    optimistic by up to 43.3 ps (setup, SS) and   ``view_error_2``
+                                   25.3 ps (hold, FF) against the routed
+                                   partition
 =================================  ============================================  ==================
+
+The top's setup, clocks, IR drop, LVS, equivalence and every other check of
+``top_signoff_10`` pass; the partition is signed off (``feed_signoff_10``
+and ``feed_signoff_11``).
 
 The hand-off set itself has these limits:
 
-* No top set has been made from a routed top, so the top half of
-  ``make handoff`` and ``make handoff-check`` has run on a trial database
-  only (see 'Read-back results').
+* The top's set comes from a routed top that is not signed off (see the
+  table above).
 * The timing models hold the functional mode only, and the top's models
   have no arcs on the AXI4-Lite ports. Shift timing and the AXI4-Lite
   interface are given by the netlist, the SPEF and the SDC.

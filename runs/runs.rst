@@ -641,23 +641,53 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - not run
      - not run
      - levels finds the partition at PASS and fails only on its pending row, which is removed (record ``top_route_14``)
+   * - ``top_route_15`` (arb_top on ``feed_route_8`` from synthesis, rows up the south channel, far clock sinks moved, reset copies kept, ECO rowless rule across the rows)
+     - 9f0674f
+     - GDS
+     - +9.5 (ECO)
+     - 0
+     - +3.8 (fast, ECO)
+     - 0
+     - 0 (router)
+     - first tree stage stopped after 30 minutes (unbounded delay allowance, ec03e1a); first ECO stopped after its fast hold session had taken out 219 hold buffers at the line ports (9f0674f) and run again from its first session; global route -4.5 ps and +6.3 ps; 33,238 cells (record ``top_route_15``)
+   * - ``top_signoff_10`` (arb_top, whole ``signoff run -j 10 --record`` on ``top_route_15``)
+     - 4def5dd
+     - sign-off
+     - +10.4 (SS)
+     - 0
+     - -5.4 (SS, 2 endpoints)
+     - 0
+     - drc passes
+     - SIGNOFF FAIL: 27 checks pass, clocks among them; setup met in every mode and corner; shift hold at the AXI4-Lite inputs met; hold -5.4 ps at SS on one scan path from ``u_feed3/scan_out[4]`` (2 endpoints, both modes); 62 slew pins at SS, 58 at TT, 83 at FF; levels passes on ``feed_signoff_11``; 278.77 mW; figures recorded; 53 minutes (record ``top_route_15``)
+   * - ``metrics15`` (``make metrics`` checks of flat timing, clock tree, clock gating, SLVT share and IR on ``top_route_15`` with ``feed_route_8``)
+     - 9f0674f
+     - own checks
+     - -4.6
+     - -5.3
+     - -17.1 (SS)
+     - not run
+     - not run
+     - flat setup misses at ``host_tdata[399]`` (2 endpoints); hold at FF +3.8 ps in both modes; clk insertion 562.7 ps, skew 91.2 ps at SS and 67.2 ps at FF, which pass; axil_clk 580.5 ps and 95.9 ps; clock gating 93.16% (top); SLVT 0.00% (top); IR 2.118% + 0.420% = 2.538% (record ``top_route_15``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
 ``top_route_2.rst``, ``top_route_4.rst``, ``top_route_6.rst``, ``feed_route_4.rst``,
 ``top_trial_7.rst``, ``top_route_7.rst``, ``top_trial_10.rst``, ``top_route_10.rst``,
-``feed_route_7.rst``, ``top_trial_15.rst``, ``feed_route_8.rst``, ``top_route_13.rst``
-and ``top_route_14.rst``.
+``feed_route_7.rst``, ``top_trial_15.rst``, ``feed_route_8.rst``, ``top_route_13.rst``,
+``top_route_14.rst`` and ``top_route_15.rst``.
 
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)
 from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.
 ``arb_feed_routed.png`` and ``arb_top_routed.png`` come from
 ``make feed-final-picture`` and ``make top-final-picture``, from the final
-databases of ``feed_route_8`` and ``top_route_14``.
+databases of ``feed_route_8`` and ``top_route_15``.
 
 The continuous-integration checks were rehearsed on a clean clone at
-c6fb525 with an empty home folder (``bash .ci/run``): all seven steps
+0d0aa1d with an empty home folder (``bash .ci/run``): all seven steps
+passed in 22 minutes, the top's function checks (1,325 s) the longest,
+beside the top build of ``top_route_15`` on the same machine.
+A rehearsal at c6fb525 with an empty home folder (``bash .ci/run``): all seven steps
 passed in 31 minutes, the top's function checks (1,857 s) the longest,
 beside a partition sign-off run on the same machine.
 A rehearsal at e7b3c8c passed all seven in 26 minutes.

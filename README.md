@@ -10,10 +10,11 @@ all.
 
 ![Routed top](runs/arb_top_routed.png)
 
-The routed top of `top_route_14` (commit 016563d): the four partitions in two rows, the spine
+The routed top of `top_route_15` (commit 9f0674f): the four partitions in two rows, the spine
 between them with the line stations at the west edge, the staging FIFO SRAMs
-and the host merge in the east strip, and the plain channel between the
-columns with the south pins' buffers at its foot.
+and the host merge in the east strip, the plain channel between the north
+partitions, and the channel between the south partitions, whose rows hold
+the south pins' buffers at its foot and repeaters and hold buffers above.
 
 ## Targets and results
 
@@ -40,19 +41,19 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | partition power, workload | | 54.84 mW | `feed_signoff_10` |
 | IR drop, partition | at most 0.5% | 0.41971% on VDD (2.94 mV), 0.38586% on VSS (2.70 mV) | `feed_signoff_10`, e7b3c8c |
 | partition utilization | 54% at the start | 54.01% at the start, 61.37% as built | `make metrics-utilization` on `feed_route_6` |
-| SLVT share | at most 28% at each level | 7.90% (partition), 0.00% (top) | `make metrics-vt` on `feed_route_8` and `top_route_14` (`metrics14`) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, drc, lvs, equiv, rtl, crossings and ir among them; open on slack (shift hold) and electrical; clocks fails on one pin's slew; levels failed because the partition's sign-off predated the top's last RTL change, and passes on `feed_signoff_11` (`top_levels_9`) | `top_signoff_9`, 016563d |
-| top setup and hold, routed (sign-off) | WNS at least 0 | setup +28.9 ps (SS), output setup met; hold in func +9.2 ps (SS), -0.085 ps (FF, one scan path); in shift -41.3 ps (SS, 15 endpoints, AXI4-Lite write data) | `top_signoff_9`, 016563d |
-| top die | at most 139,500 um2 | 137,924 um2 (373.14 x 369.63 um) | `top_signoff_9` |
-| top's own cells | 38,000 ceiling (19,000 planned) | 19,103 in synthesis, 34,311 routed with hold, repair and clock delay buffers | `top_route_14`, `top_signoff_9` |
-| top power, workload | | 279.14 mW (both levels) | `top_signoff_9` |
-| clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 580.0 ps (clk) and 575.5 ps (axil_clk) at SS, flat | `make metrics` on `top_route_14` (`metrics14`) |
-| clock spread across both levels | at most 100 ps | clk 103.8 ps (SS) and 71.6 ps (FF); axil_clk 97.5 ps (SS) and 54.4 ps (FF), flat | `make metrics` on `top_route_14` (`metrics14`) |
-| flat setup and hold across both levels | WNS at least 0 | setup -4.7 ps (SS, 4 endpoints); hold +1.3 ps (SS) and -0.1 ps (FF, one endpoint) in func, -41.3 ps (SS) and -22.9 ps (FF) in shift | `make metrics` on `top_route_14` (`metrics14`) |
+| SLVT share | at most 28% at each level | 7.90% (partition), 0.00% (top) | `make metrics-vt` on `feed_route_8` and `top_route_15` (`metrics15`) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, drc, lvs, equiv, rtl, crossings, clocks, ir, mutants and levels among them; open on slack (one scan path, hold -5.4 ps at SS) and electrical (62 slew pins at SS) | `top_signoff_10`, 4def5dd (layout at 9f0674f) |
+| top setup and hold, routed (sign-off) | WNS at least 0 | setup +10.4 ps (SS), output setup met; hold -5.4 ps at SS on 2 endpoints (scan path from `u_feed3/scan_out[4]`, func and shift), met at TT and FF; shift hold at the AXI4-Lite inputs met | `top_signoff_10` |
+| top die | at most 139,500 um2 | 137,924 um2 (373.14 x 369.63 um) | `top_signoff_10` |
+| top's own cells | 38,000 ceiling (19,000 planned) | 19,011 in synthesis, 33,238 routed with hold, repair and clock delay buffers | `top_route_15`, `top_signoff_10` |
+| top power, workload | | 278.77 mW (both levels) | `top_signoff_10` |
+| clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 562.7 ps (clk) and 580.5 ps (axil_clk) at SS, flat | `make metrics` on `top_route_15` (`metrics15`) |
+| clock spread across both levels | at most 100 ps | clk 91.2 ps (SS) and 67.2 ps (FF); axil_clk 95.9 ps (SS) and 54.7 ps (FF), flat | `make metrics` on `top_route_15` (`metrics15`) |
+| flat setup and hold across both levels | WNS at least 0 | setup -4.6 ps (SS, 2 endpoints, `host_tdata[399]`); hold -17.1 ps (SS, 35 endpoints) in both modes, +3.8 ps (FF) in both modes | `make metrics` on `top_route_15` (`metrics15`) |
 | partition views against the routed partition | | optimistic by up to 43.3 ps (setup, SS) and 25.3 ps (hold, FF) | `view_error_2` |
-| IR drop, both levels | 2.5% and 0.5%, 3% together | 2.118% (top, VSS) + 0.420% (partition, VDD) = 2.538% | `make metrics-ir` on `top_signoff_9` and `feed_signoff_10` |
+| IR drop, both levels | 2.5% and 0.5%, 3% together | 2.118% (top, VSS) + 0.420% (partition, VDD) = 2.538% | `make metrics-ir` on `top_signoff_10` and `feed_signoff_10` |
 | idle power against full load | at most 15% at SS | 12.07% at SS (11.470 mW against 95.000 mW), 4.67% at TT | `idle_power_4` on `top_route_10`, 5d6a14b |
-| flops behind clock gates | at least 90% | 99.95% (partition), 93.23% (top) | `make metrics` on `feed_route_8` and `top_route_14` (`metrics14`) |
+| flops behind clock gates | at least 90% | 99.95% (partition), 93.16% (top) | `make metrics` on `feed_route_8` and `top_route_15` (`metrics15`) |
 
 ## Status
 
@@ -75,21 +76,22 @@ arrive within 29.5 ps of the flops' mean at SS. The ECO stage reads the
 SDC on the extracted parasitics and mends the last hold misses by
 threshold swaps.
 
-The top's last whole build and sign-off are `top_route_14` and
-`top_signoff_9` (commit 016563d), on the signed-off partition: 25 checks
-pass, and setup, output setup and functional hold at SS and TT are met.
-Open are hold in shift mode (-41.3 ps at SS at the AXI4-Lite write data
-inputs, which the ECO's shift session did not time until commit c6fb525),
-one functional hold path at FF (-0.085 ps), 46 slew pins at SS on the
-south ports' nets up the channel, and one clock pin's slew at TT (63.7
-ps). levels failed because the partition's own sign-off counts the top's
-testbench among its inputs, whose sources changed with the select copies.
-The partition's database did not change, and its sign-off on the current
-sources (`feed_signoff_11`) gives SIGNOFF PASS, on which levels passes
-(`top_levels_9`). The own checks on the same top
-(`metrics14`) pass clock insertion, IR drop of both levels, clock gating
-and SLVT share, and miss clock skew (103.8 ps at SS) and flat timing
-(setup -4.7 ps at SS, the shift hold above).
+The top's last whole build and sign-off are `top_route_15` (layout at
+commit 9f0674f) and `top_signoff_10` (checkout 4def5dd), on the signed-off
+partition: 27 checks pass, clocks, levels, drc and lvs among them, and
+setup, output setup and shift hold at the AXI4-Lite inputs are met. The
+build gave the channel between the south partitions rows up to the spine,
+moved 98 far clock sinks to nearer leaves of their branch, kept the
+partitions' reset registers one flop each, and kept the ECO's hold buffers
+in the die's west margin. Open are hold on one scan path (-5.4 ps at SS, 2
+endpoints, moved by the ECO's last full route) and 62 slew pins at SS (83
+at FF) on the south ports' channel nets and the scan enable's fan-out. The
+own checks on the same top (`metrics15`) pass clock insertion and spread
+across both levels (91.2 ps at SS), IR drop of both levels (2.538%), clock
+gating and SLVT share, and miss flat timing (setup -4.6 ps and hold
+-17.1 ps at SS). The hand-off set of both levels was made and read back
+(`make handoff`, `make handoff-check`), and every chain of the routed top
+flushes (`make scan-flush-top`).
 
 ## Documents
 
@@ -145,18 +147,22 @@ Each open item of the sign-off stands in `signoff/pending`. Beyond those:
   (`feed_signoff_10`): those port registers sit below a leaf buffer that
   drives a long wire and are clocked about 50 ps after the register that
   the budgets count from at FF.
-- The clock skew across both levels (103.8 ps at SS, `metrics14`) is set
-  by the partition, whose own sinks spread over 100 ps at SS: its SRAM
-  clocks are led on purpose from 526.6 ps and its registers arrive from
-  539.4 to 626.7 ps. A tighter partition tree would need the partition to
-  be built and signed off again. The wide trunk rule took the top's
-  insertion from 649.3 to 580.0 ps.
-- The channel between the south partitions has rows only at its foot, 24
-  rows of 6 um. Repair buffers for the south ports' nets land where no row
-  is, and the ECO takes them out again, so those nets keep 46 slew pins at
-  SS, and the shift session's hold buffers at the AXI4-Lite inputs find no
-  free row by the ports. Rows inside the channel, or routing those nets on
-  M7 over the partitions, is the fix left.
+- The clock skew across both levels passes at 91.2 ps at SS
+  (`metrics15`), with little room: the partition's own sinks spread over
+  about 100 ps at SS in its slow view (its SRAM clocks led on purpose), and
+  the top's flops fit inside that span only since the far-sink rule took
+  the long leaf wires off the latest of them (72.6 ps of spread in the
+  flow's figures, 108.9 ps on `top_route_14`).
+- The channel between the south partitions has rows up to the spine, and
+  the shift sessions' hold buffers at the AXI4-Lite inputs now find them
+  (shift hold met at those inputs in `top_signoff_10`). Placement repair
+  put only 23 repeaters there, though, and the south ports' nets still
+  break the slew limit: a BUFx8 at the foot drives 165 um (0.434 ns at
+  SS). The ECO's last slew session reads no pin at SS on its extracted
+  figures and is followed by the last full route, which moves every net;
+  no session repairs slew at FF. 62 pins at SS, 58 at TT and 83 at FF
+  remain (`top_signoff_10`). A wire-length bound on those nets at
+  placement and a slew session at FF are the fixes left.
 - The partition's timing views leave out the constraints' 5% derates and
   are optimistic by up to 43.3 ps. The top's repair covers the inputs'
   setup share by clock uncertainty at the partitions' clock pins, and the
@@ -167,9 +173,14 @@ Each open item of the sign-off stands in `signoff/pending`. Beyond those:
   (`feed_route_8`; 5,113 in `feed_route_6`, 13,528 before chains were
   stitched by clock leaf). The goal of well under 3,000 is not met.
 - The top ECO's routing session routes the whole top again, since routing
-  only the touched nets ended on signal 11 (`top_trial_7`).
+  only the touched nets ended on signal 11 (`top_trial_7`). That route
+  moves the figures that the sessions before it repaired: one scan path
+  from `u_feed3/scan_out[4]` read +8.0 ps after the slow hold session and
+  misses hold by 5.4 ps at SS in `top_signoff_10` (2 endpoints).
 - Release 1.0 waits for both levels to be signed off. `make handoff` and
-  its read-back were run on `feed_route_6` and `top_route_10`.
+  `make handoff-check` were run on `feed_route_8` and `top_route_15`
+  (checkouts ec03e1a and 4def5dd), and every read-back passed;
+  `make handoff-check-broken` failed each damaged view on that view alone.
 - The interface specification says that a load of E stalls resolution two
   cycles, and the RTL takes three. The testbench allows three.
 - Four mutants survive at each level; at the top, the gap log's handshake
