@@ -442,6 +442,29 @@ both            3%          2.118% + 0.420% = 2.538% (``make metrics-ir``, ``met
 ==============  ==========  ===================================
 
 
+6.3 Idle power
+-------------------------------------------------------------------------------
+
+Idle means no line valid at any line port, no AXI4-Lite access, and
+``host_tready`` high. The figure is the standard-cell power of both levels
+over the idle window of the testbench's idle run (3,446 to 23,446 ns, the
+window that the RTL run records), against that of the whole workload run,
+both simulated at gate level on the routed netlists with zero delay and
+annotated on 98.54% of driver pins (``make metrics-idle-power``,
+``idle_power_5`` on ``top_route_15`` with ``feed_route_8``).
+
+======  ==================  ==================  ==========  ==========
+Corner  Idle                Full load           Ratio       Limit
+======  ==================  ==================  ==========  ==========
+SS      11.510 mW           93.900 mW           12.26%      15%
+TT      4.836 mW            101.200 mW          4.78%       not judged
+======  ==================  ==================  ==========  ==========
+
+The SRAMs' power, which comes from their typical views and the stated
+macro powers alone, is reported apart and left out of both: 17.2 mW idle
+and 74.6 mW at full load at either corner.
+
+
 7. Layers
 ===============================================================================
 

@@ -668,6 +668,15 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - not run
      - not run
      - flat setup misses at ``host_tdata[399]`` (2 endpoints); hold at FF +3.8 ps in both modes; clk insertion 562.7 ps, skew 91.2 ps at SS and 67.2 ps at FF, which pass; axil_clk 580.5 ps and 95.9 ps; clock gating 93.16% (top); SLVT 0.00% (top); IR 2.118% + 0.420% = 2.538% (record ``top_route_15``)
+   * - ``idle_power_5`` (``make metrics-idle-power`` on ``top_route_15`` with ``feed_route_8``; idle window from the RTL run of ``top_signoff_9``, same RTL)
+     - 9f0674f
+     - own check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - idle 11.510 mW against 93.900 mW of standard-cell power at SS, 12.26% (limit 15%); 4.78% at TT (4.836 against 101.200 mW); gate-level idle run 3,446 to 23,446 ns and whole workload run; 98.54% of driver pins annotated; about 1 h 45 min beside the sign-off (record ``top_route_15``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
@@ -684,9 +693,11 @@ from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.
 databases of ``feed_route_8`` and ``top_route_15``.
 
 The continuous-integration checks were rehearsed on a clean clone at
-0d0aa1d with an empty home folder (``bash .ci/run``): all seven steps
-passed in 22 minutes, the top's function checks (1,325 s) the longest,
-beside the top build of ``top_route_15`` on the same machine.
+24b47bc with an empty home folder (``bash .ci/run``): all seven steps
+passed in 26 minutes, beside the idle-power simulation on the same
+machine. A rehearsal at 0d0aa1d passed all seven in 22 minutes, the top's
+function checks (1,325 s) the longest, beside the top build of
+``top_route_15``.
 A rehearsal at c6fb525 with an empty home folder (``bash .ci/run``): all seven steps
 passed in 31 minutes, the top's function checks (1,857 s) the longest,
 beside a partition sign-off run on the same machine.

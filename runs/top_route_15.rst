@@ -172,3 +172,9 @@ handoff-check-manifest handoff-check-top`` made and read back the top's
 set (21 files of both levels match the manifest; LEF, Liberty at three
 corners, netlist, SPEF, GDS, both SDCs and the pin file pass), and the
 partition's set was made and read back from ``feed_route_8`` at ec03e1a.
+
+``make metrics-idle-power`` on the same netlists (``idle_power_5``), with
+the idle window of the RTL run of ``top_signoff_9`` (the RTL is unchanged),
+reads 11.510 mW of idle standard-cell power against 93.900 mW at full load
+at SS, 12.26% against the limit of 15%, and 4.78% at TT; 98.54% of driver
+pins are annotated in both runs.

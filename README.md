@@ -52,7 +52,7 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | flat setup and hold across both levels | WNS at least 0 | setup -4.6 ps (SS, 2 endpoints, `host_tdata[399]`); hold -17.1 ps (SS, 35 endpoints) in both modes, +3.8 ps (FF) in both modes | `make metrics` on `top_route_15` (`metrics15`) |
 | partition views against the routed partition | | optimistic by up to 43.3 ps (setup, SS) and 25.3 ps (hold, FF) | `view_error_2` |
 | IR drop, both levels | 2.5% and 0.5%, 3% together | 2.118% (top, VSS) + 0.420% (partition, VDD) = 2.538% | `make metrics-ir` on `top_signoff_10` and `feed_signoff_10` |
-| idle power against full load | at most 15% at SS | 12.07% at SS (11.470 mW against 95.000 mW), 4.67% at TT | `idle_power_4` on `top_route_10`, 5d6a14b |
+| idle power against full load | at most 15% at SS | 12.26% at SS (11.510 mW against 93.900 mW), 4.78% at TT | `idle_power_5` on `top_route_15` with `feed_route_8`, 9f0674f |
 | flops behind clock gates | at least 90% | 99.95% (partition), 93.16% (top) | `make metrics` on `feed_route_8` and `top_route_15` (`metrics15`) |
 
 ## Status
