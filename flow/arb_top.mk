@@ -223,11 +223,13 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route.sha
 
 # Repair on the extracted routed top, one corner a session: setup at the
 # slow corner, hold at the fast one and then at the slow one, hold in scan
-# shift at the slow one, slew and load at the slow one, then the top routed
-# again. A second round repairs hold and slew on that routed top.
+# shift at the slow one, slew and load at the slow one and then at the fast
+# one, then the top routed again. A second round repairs hold and slew on
+# that routed top.
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco.sha
-	for phase in setup:slow hold:fast slowhold:slow shifthold:slow electrical:slow route: \
-	             hold2:fast slowhold2:slow shifthold2:slow electrical2:slow route2:; do \
+	for phase in setup:slow hold:fast slowhold:slow shifthold:slow electrical:slow \
+	             fastelectrical:fast route: hold2:fast slowhold2:slow shifthold2:slow \
+	             electrical2:slow fastelectrical2:fast route2:; do \
 	  TOP_ECO_PHASE=$${phase%:*} TOP_CORNER=$${phase#*:} \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/arb_top/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_$${phase%:*} \
 	    TOP_ROUTE=$(abspath $(TOP_BUILD)/5_2_route.odb) TOP_ODB=$(abspath $@) || exit 1; \

@@ -6,7 +6,8 @@
 # moved the figures. This stage works on the extracted routed top in
 # sessions named by TOP_ECO_PHASE: setup at the slow corner, hold at the
 # fast corner and then at the slow one, hold in scan shift at the slow
-# corner, slew and load at the slow corner, and routing. A second round of
+# corner, slew and load at the slow corner and then at the fast one, and
+# routing. A second round of
 # the same sessions (hold2 to route2) starts from the first round's routed
 # top, where every net has its extracted wire. Each repair session loads its
 # own corner alone, because with both corners loaded the generated axil_clk
@@ -20,9 +21,10 @@ set phase  [string trimright $step 2]
 set base   [file rootname $::env(TOP_ODB)]
 set inputs [dict create setup $::env(TOP_ROUTE) hold ${base}_setup.odb \
     slowhold ${base}_hold.odb shifthold ${base}_slowhold.odb electrical ${base}_shifthold.odb \
-    route ${base}_electrical.odb \
+    fastelectrical ${base}_electrical.odb route ${base}_fastelectrical.odb \
     hold2 ${base}_route.odb slowhold2 ${base}_hold2.odb shifthold2 ${base}_slowhold2.odb \
-    electrical2 ${base}_shifthold2.odb route2 ${base}_electrical2.odb]
+    electrical2 ${base}_shifthold2.odb fastelectrical2 ${base}_electrical2.odb \
+    route2 ${base}_fastelectrical2.odb]
 if {![dict exists $inputs $step]} {
     error "eco: unknown phase $step"
 }
@@ -63,6 +65,17 @@ proc read_phase_constraints {} {
     }
     if {$::phase ni {hold slowhold shifthold}} {
         propagated_clock_settings
+    }
+    if {$::phase in {setup electrical}} {
+        # The host outputs' budget counts from the register nearest the
+        # mean clock arrival. Timed flat, over the partitions' registers as
+        # well, that register is one inside a partition whose clock comes
+        # 15.0 ps before the top's reference register, and host_tdata[399]
+        # read -4.6 ps at SS where the top read +10.4 ps (metrics15 and
+        # top_signoff_10 on top_route_15). The setup sessions count those
+        # outputs' maximum delay 15 ps longer to cover that.
+        set reference [at_mean_arrival clk]
+        set_output_delay {*}$reference -max 565 [get_ports {host_tdata* host_tkeep* host_tvalid}]
     }
     if {$::phase in {hold slowhold}} {
         set reference [at_mean_arrival clk]
@@ -133,43 +146,57 @@ proc report_phase {step} {
 # Buffers that repair put on the south ports' nets up the channel between
 # the south partitions stood where no row was, when the channel had rows at
 # its foot alone: 28 of them stopped the legalizer in the slew session of
-# top_route_14 (DPL-0036). A new buffer more than 3 um from any row, across
-# or along it, is taken out again, and its net keeps the driver that it had.
-# Judged along the rows' height alone, the rule took out the hold buffers
-# that repair puts at the line ports, which stand in the die's margin west
-# of the first site (219 of 252 in the fast hold session of top_route_15,
-# which then left the line and timestamp inputs at -35 to -62 ps).
+# top_route_14 (DPL-0036). Judged along the rows' height alone, a rule that
+# took such buffers out took out the hold buffers that repair puts at the
+# line ports too, which stand in the die's margin west of the first site.
+# Taking out every new buffer more than 3 um from a row, across or along it,
+# then left the south ports' nets without their repeaters: in the second
+# slew session of top_route_15, 35 of its 103 new buffers went, 16 of them
+# 2 to 5 um east of the channel's rows, and sign-off read 0.434 ns at SS on
+# a net of 165 um from a BUFx8 at the channel's foot (top_signoff_10). A new
+# buffer up to 12 um from a row is now moved onto the nearest point of that
+# row, for the legalizer to place it there; one further away, over a
+# partition, is taken out, and its net keeps the driver that it had.
 proc remove_rowless_buffers {before} {
     set block [ord::get_db_block]
-    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {3 * $dbu}]
+    set limit [expr {12 * $dbu}]
     set rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        lappend rows [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] \
-            [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
+        lappend rows [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
     }
     set names {}
+    set moved 0
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
             continue
         }
         lassign [$inst getLocation] x y
-        set near 0
+        set nearest {}
+        set distance {}
         foreach row $rows {
             lassign $row x0 x1 y0 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                set near 1
-                break
+            set cx [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}]
+            set cy [expr {min(max($y, $y0), $y1)}]
+            set d  [expr {hypot($x - $cx, $y - $cy)}]
+            if {$distance eq "" || $d < $distance} {
+                set distance $d
+                set nearest [list $cx $cy]
             }
         }
-        if {!$near} {
+        if {$distance eq "" || $distance > $limit} {
             lappend names [$inst getName]
+        } elseif {$distance > $reach} {
+            $inst setLocation {*}[lmap v $nearest {expr {int($v)}}]
+            incr moved
         }
     }
     if {[llength $names]} {
         remove_buffers {*}$names
     }
-    puts "eco: [llength $names] new buffers removed, no row within 3 um"
+    puts "eco: $moved new buffers moved onto a row within 12 um, [llength $names] removed with no row within 12 um"
 }
 
 # Only new and resized cells are legalized: every other placed cell is locked
@@ -278,7 +305,13 @@ if {$phase in {hold slowhold}} {
     # clock, read -22.5 ps at SS after the fast session alone, and the
     # AXI4-Lite inputs -39.2 ps in shift mode (top_signoff_6). A second
     # session repairs hold at SS with a smaller margin and buffer limit.
-    set margin  [expr {$phase eq "hold" ? 12 : 8}]
+    #
+    # The second round's last full route moves every net, the clock's too:
+    # the scan path from u_feed3/scan_out[4] into the spine station, left at
+    # +8.0 ps at SS by the second slow session, read -5.4 ps in sign-off
+    # (top_route_15, top_signoff_10). The second round's slow sessions
+    # therefore repair to a margin of 20 ps, which covers that move.
+    set margin  [expr {$phase eq "hold" ? 12 : ($step eq "slowhold2" ? 20 : 8)}]
     set percent [expr {$phase eq "hold" ? 10 : 5}]
     repair_session {
         unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
@@ -304,7 +337,8 @@ if {$phase eq "shifthold"} {
     }
     repair_session {
         unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
-        if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 5} message]} {
+        set margin [expr {$step eq "shifthold2" ? 20 : 8}]
+        if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 5} message]} {
             puts "eco: hold repair stopped, $message"
         }
         set_dont_use $::env(TOP_PLACE_DONT_USE)
@@ -312,26 +346,45 @@ if {$phase eq "shifthold"} {
 }
 
 # ==============================================================================
-# Slew and load, slow corner
+# Slew and load, slow corner, then fast corner
 # ==============================================================================
 
-# After hold repair, since hold buffers on long nets leave slow edges. The
-# limits are held at the slow corner, where sign-off judges them.
-if {$phase eq "electrical"} {
-    if {$::env(TOP_CORNER) ne "slow"} {
-        error "eco: slew repair runs at the slow corner alone"
+# After hold repair, since hold buffers on long nets leave slow edges.
+# Sign-off judges the limits at every corner, and at FF it read more pins
+# over them than at SS (83 against 62, top_signoff_10), the scan enable's
+# fan-out among them, so a session at the fast corner follows the one at the
+# slow corner.
+#
+# The hold sessions' buffers and their nets are not routed yet, so the
+# extraction gives those nets no wire at all, and they were left as they were
+# until the whole top was routed again: 107 slew pins at SS in sign-off
+# (top_signoff_7), worst 0.666 ns. After the repair on the extracted nets, a
+# second pass on placement estimates of every net repairs the unrouted ones
+# too. The platform's estimate was short of the routed wire there: a new
+# BUFx2 up the south channel drove 141 um, estimated at 24 fF, routed and
+# extracted at 32 fF and 0.417 ns at SS, and a new BUFx24 on the scan
+# enable's fan-out came out at 0.34 to 0.36 ns where the estimate held it
+# under 0.256 ns (top_route_15, top_signoff_10). The second pass therefore
+# estimates with 1.4 times the platform's capacitance and 1.1 times its
+# resistance a micron.
+proc estimated_repair {} {
+    set_wire_rc -signal -resistance [expr {1.1 * 3.23151E-02}] -capacitance [expr {1.4 * 1.73323E-01}]
+    estimate_parasitics -placement
+    repair_design -slew_margin 20 -cap_margin 10
+    source $::env(SET_RC_TCL)
+}
+
+if {$phase in {electrical fastelectrical}} {
+    set corner [expr {$phase eq "electrical" ? "slow" : "fast"}]
+    if {$::env(TOP_CORNER) ne $corner} {
+        error "eco: the $phase session runs at the $corner corner alone"
     }
-    # The hold sessions' buffers and their nets are not routed yet, so the
-    # extraction gives those nets no wire at all, and they were left as they
-    # were until the whole top was routed again: 107 slew pins at SS in
-    # sign-off (top_signoff_7), worst 0.666 ns. After the repair on the
-    # extracted nets, a second pass on placement estimates of every net
-    # repairs the unrouted ones too.
     repair_session {
         repair_design -slew_margin 15 -cap_margin 10
-        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-        estimate_parasitics -placement
-        repair_design -slew_margin 20 -cap_margin 10
+        if {$::phase eq "electrical"} {
+            repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+        }
+        estimated_repair
     }
 }
 
