@@ -379,7 +379,16 @@ if {$phase in {electrical fastelectrical}} {
     if {$::env(TOP_CORNER) ne $corner} {
         error "eco: the $phase session runs at the $corner corner alone"
     }
+    # The scan enable reaches its 6,500 loads through a chain of BUFx24
+    # repeaters, each with 44 to 107 loads in a row of the spine. The router
+    # joins such pins in chains on M1 and M2, and a BUFx24 whose own output
+    # slew was 15 ps gave 113 ps of wire delay and 0.338 ns at its farthest
+    # load at FF (fastelectrical session of top_route_16, 39 such pins), where
+    # placement estimates, even the raised ones below, read no miss. The
+    # partition met the same with placement's buffering and bounds its
+    # fanout at 32 (its repair stage); the same bound splits these nets here.
     repair_session {
+        set_max_fanout 32 [current_design]
         repair_design -slew_margin 15 -cap_margin 10
         if {$::phase eq "electrical"} {
             repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
