@@ -374,6 +374,59 @@ proc estimated_repair {} {
     source $::env(SET_RC_TCL)
 }
 
+# The scan enable's distribution: the nets from the port through its
+# buffers and inverters.
+proc scan_enable_nets {} {
+    set block [ord::get_db_block]
+    set todo  [list [[$block findBTerm scan_en] getNet]]
+    set nets  [dict create]
+    while {[llength $todo]} {
+        set net  [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        if {[dict exists $nets [$net getName]]} {
+            continue
+        }
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend todo [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Every signal net with more than LIMIT loads outside the scan enable's
+# distribution is marked untouchable, and the list returned.
+proc hold_high_fanout_nets {limit} {
+    set scan_enable [scan_enable_nets]
+    set held {}
+    set split 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1 <= $limit} {
+            continue
+        }
+        if {[dict exists $scan_enable [$net getName]]} {
+            incr split
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    puts "eco: scan enable has [dict size $scan_enable] nets, $split over $limit loads;\
+        [llength $held] other nets over $limit loads held"
+    return $held
+}
+
 if {$phase in {electrical fastelectrical}} {
     set corner [expr {$phase eq "electrical" ? "slow" : "fast"}]
     if {$::env(TOP_CORNER) ne $corner} {
@@ -386,9 +439,19 @@ if {$phase in {electrical fastelectrical}} {
     # load at FF (fastelectrical session of top_route_16, 39 such pins), where
     # placement estimates, even the raised ones below, read no miss. The
     # partition met the same with placement's buffering and bounds its
-    # fanout at 32 (its repair stage); the same bound splits these nets here.
+    # fanout at 32 (its repair stage). Here the bound is held on the scan
+    # enable's nets alone: on every net, it put chains of BUFx2 fanout
+    # buffers on the stations' select nets, and setup read -93.7 ps at SS
+    # once routed (second try of top_route_16). The other nets with more
+    # than 32 loads are held untouched while the bound applies.
     repair_session {
+        set others [hold_high_fanout_nets 32]
         set_max_fanout 32 [current_design]
+        repair_design -slew_margin 15 -cap_margin 10
+        set_max_fanout 100000 [current_design]
+        foreach net $others {
+            $net setDoNotTouch 0
+        }
         repair_design -slew_margin 15 -cap_margin 10
         if {$::phase eq "electrical"} {
             repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
