@@ -91,7 +91,9 @@ TOP_GRT_INPUTS   = $(TOP_BUILD)/4_cts.odb flow/arb_top/global_route.tcl $(TOP_TI
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/5_1_grt.odb flow/arb_top/detail_route.tcl flow/arb_top/setup.tcl
 TOP_ECO_INPUTS   = $(TOP_BUILD)/5_2_route.odb flow/arb_top/eco.tcl constraints/arb_top_shift.sdc \
                    $(TOP_TIMING_INPUTS)
-TOP_FINAL_INPUTS = $(TOP_BUILD)/5_3_eco.odb flow/arb_top/final.tcl flow/arb_top/final_shift.tcl \
+TOP_FIX_INPUTS   = $(TOP_BUILD)/5_3_eco.odb flow/arb_top/route_fix.tcl flow/arb_top/route_fixes.tsv \
+                   flow/arb_top/setup.tcl
+TOP_FINAL_INPUTS = $(TOP_BUILD)/5_4_fix.odb flow/arb_top/final.tcl flow/arb_top/final_shift.tcl \
                    constraints/arb_top_shift.sdc $(TOP_TIMING_INPUTS)
 
 # The GDS merges the kit's cells and the partition's routed layout. The
@@ -108,7 +110,7 @@ $(TOP_BUILD)/stamps/synth.sha: $(TOP_SYNTH_INPUTS) top-stamps
 # Synthesis reads no partition view, so only the layout stages name them. The
 # setting is private, because synthesis, a prerequisite of the floorplan,
 # would otherwise take it too and rerun whenever the views' folder changed.
-TOP_LAYOUT_STAMPS = floorplan scan pdn place cts grt route eco final gds
+TOP_LAYOUT_STAMPS = floorplan scan pdn place cts grt route eco fix final gds
 $(foreach stage,$(TOP_LAYOUT_STAMPS),$(TOP_BUILD)/stamps/$(stage).sha): \
     private TOP_STAMP_VIEWS = views $(abspath $(FEED_VIEWS))
 
@@ -147,6 +149,9 @@ $(TOP_BUILD)/stamps/route.sha: $(TOP_ROUTE_INPUTS) top-stamps
 $(TOP_BUILD)/stamps/eco.sha: $(TOP_ECO_INPUTS) top-stamps
 	$(top_stamp)
 
+$(TOP_BUILD)/stamps/fix.sha: $(TOP_FIX_INPUTS) top-stamps
+	$(top_stamp)
+
 $(TOP_BUILD)/stamps/final.sha: $(TOP_FINAL_INPUTS) top-stamps
 	$(top_stamp)
 
@@ -158,7 +163,7 @@ $(TOP_BUILD)/stamps/gds.sha: $(TOP_GDS_INPUTS) $(TOP_GDS_FILES) top-stamps
 # ==============================================================================
 
 TOP_LAYOUT_TARGETS = top-floorplan top-scan top-pdn top-place top-cts top-grt top-route \
-                     top-eco top-final top-gds
+                     top-eco top-fix top-final top-gds
 
 .PHONY: top-synth top-picture top-final-picture $(TOP_LAYOUT_TARGETS)
 top-synth:     $(TOP_BUILD)/synth/arb_top.v
@@ -171,6 +176,7 @@ top-cts:       $(TOP_BUILD)/4_cts.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
 top-eco:       $(TOP_BUILD)/5_3_eco.odb
+top-fix:       $(TOP_BUILD)/5_4_fix.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_BUILD)/6_final.gds
 else
@@ -235,11 +241,17 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco.sha
 	    TOP_ROUTE=$(abspath $(TOP_BUILD)/5_2_route.odb) TOP_ODB=$(abspath $@) || exit 1; \
 	done
 
+# The nets that sign-off's routing check found, routed again alone
+$(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/stamps/fix.sha
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/arb_top/route_fix.tcl) RUN_LOG_NAME_STEM=5_4_fix \
+	    TOP_ECO=$(abspath $(TOP_BUILD)/5_3_eco.odb) TOP_FIX_LIST=$(abspath flow/arb_top/route_fixes.tsv) \
+	    TOP_ODB=$(abspath $@)
+
 # Fill, final database, DEF, netlist and parasitics, then the shift mode's
 # timing in a session of its own
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final.sha
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/arb_top/final.tcl) RUN_LOG_NAME_STEM=6_final \
-	    TOP_ROUTE=$(abspath $(TOP_BUILD)/5_3_eco.odb) TOP_ODB=$(abspath $@)
+	    TOP_ROUTE=$(abspath $(TOP_BUILD)/5_4_fix.odb) TOP_ODB=$(abspath $@)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/arb_top/final_shift.tcl) RUN_LOG_NAME_STEM=6_final_shift \
 	    TOP_ODB=$(abspath $@) || { rm -f $@; exit 1; }
 
