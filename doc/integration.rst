@@ -226,7 +226,11 @@ Every input is driven by a BUFx4_ASAP7_75t_R in both modes. The host stream
 outputs are loaded with 10 fF and every other output with 5 fF. The port
 groups and their budgets are listed below (``-max`` delays, with ``-min`` 0 in
 every case). Delays on ``clk`` count from the top register nearest the mean
-clock arrival, which the delivered SDC names.
+clock arrival, which the delivered SDC names. Read flat over both levels,
+the register nearest the mean is one inside a partition whose clock comes
+15.0 ps earlier (``metrics15``), so the top's ECO repaired the host
+outputs to a budget 15 ps tighter, and they meet in either reading
+(``top_route_16``).
 
 ==========================  =====  ==============  ================  ==============  ====================
 Ports                       Pins   Side, layer     Clock             Functional      Shift

@@ -455,6 +455,22 @@ buffers along the way. With rows at the foot alone, repair found no place
 for either, 46 pins broke the slew limit at SS and the AXI4-Lite inputs
 missed hold in shift by 41.3 ps (``top_signoff_9``).
 
+The top's ECO stage repairs slew at SS and then at FF, each corner in a
+session of its own, after its hold sessions. A repeater that repair puts
+within 12 um of a row, such as beside the channel's rows, is moved onto
+that row; one further away, over a partition, is taken out. Nets that the
+ECO has not routed yet are judged on placement estimates raised to 1.4
+times the platform's capacitance and 1.1 times its resistance a micron,
+which is what the routed channel nets measured against their estimate. The
+scan enable's distribution is bounded to 32 loads a net, as the
+partition's nets are: with up to 107 loads, the router chained the pins on
+M1 and M2, and the far pins read 0.338 ns at FF behind a BUFx24. The bound
+holds on the scan enable's nets alone, since on the stations' select nets
+it put chains of small buffers on paths that then missed setup by
+93.7 ps. The second round's slow hold sessions repair to 20 ps, which
+covers the last full route's move and the partition outputs' hold that
+flat timing reads worse than the views (``top_route_16``).
+
 The die is sized from the partition's abstract, as derived below. Across,
 it holds two partitions, the channel and the east strip (a 2 um gap,
 the staging FIFO column and a 20 um band for the merge). The channel is the
