@@ -216,16 +216,18 @@ pending list that holds its latest figure.
        reads -14.4 ps after it, and sign-off -9.1 ps at SS and -11.2 ps at
        FF on 60 endpoints (``top_signoff_5``).
      - S
-     - Open. The repair must see each corner with that corner's own
-       generated-clock latency.
+     - Each ECO session loads one corner alone, so the generated clock
+       takes that corner's own latency, and hold is repaired at FF, then
+       at SS, then in shift at SS.
      - repair one corner a session in the top's ECO stage, and hold
        between ``clk`` and ``axil_clk`` left to its fast-corner session
        (records ``top_trial_7`` and ``top_route_7``). Since 016563d each
        session reads the SDC on its extracted parasitics, and a second
        round repairs the routed top again; ``top_signoff_9`` meets
        functional hold at SS and TT and misses by 0.085 ps at FF on one
-       path. Shift hold stays open on pending row ``arb_top:slack``
-       (record ``top_route_14``)
+       path (record ``top_route_14``). ``top_signoff_12`` on
+       ``top_route_16`` meets hold at every corner in both modes (+17.7 ps
+       at SS, +3.7 ps at FF)
    * - C6
      - Flat timing across both levels misses setup by 67.9 ps at SS
        (``host_tready`` to the clock gate ``_26770_``) and hold by 12.1 ps
@@ -240,8 +242,10 @@ pending list that holds its latest figure.
        endpoints), func hold +1.3 ps at SS and -0.1 ps at FF, shift hold
        -41.3 ps. ``metrics15`` on ``top_route_15``: setup -4.6 ps at SS
        (2 endpoints, ``host_tdata[399]``), hold -17.1 ps at SS in both
-       modes (35 endpoints), hold at FF met (+3.8 ps); open, pending row
-       ``own_flat_timing``
+       modes (35 endpoints), hold at FF met (+3.8 ps). ``metrics17`` on
+       ``top_route_16``, after the second round's 20 ps hold margin and
+       the host outputs read 15 ps tighter (C27): setup +17.6 ps, hold
+       +4.9 ps at SS and +3.7 ps at FF in both modes, which pass
    * - C7
      - Each south input's BUFx4 at the channel's foot drives the 165 um
        channel wire up to the spine, with no row on the way, and 91 pins
@@ -258,7 +262,9 @@ pending list that holds its latest figure.
        which judge SS alone, end before the last full route.
      - ``top_signoff_10``: 62 pins at SS, 58 at TT and 83 at FF (worst
        ``_23515_/A`` at 0.434 ns, a south input's BUFx8 at the foot
-       driving 165 um); open, pending row ``arb_top:electrical
+       driving 165 um). ``top_signoff_12`` on ``top_route_16``, whose ECO
+       moves such repeaters onto the channel's rows and repairs slew at SS
+       and FF (C27, C28): no pin over the limit at any corner
    * - C8
      - With the top's flops first on each chain, the stitched netlist
        drives ``u_feed0/scan_in[k]`` from a top flop. Sign-off lists only
@@ -269,9 +275,9 @@ pending list that holds its latest figure.
        ``u_feed3`` and then through the top's own ``clk`` flops, and only
        the top's segment is inserted in layout (design plan, 'Top-level
        chains').
-     - open, pending rows ``arb_top:equiv`` and ``arb_top:rtl``. The scan
-       flush of the routed top (``make scan-flush-top``) passes on the
-       earlier order.
+     - ``top_signoff_12``: equiv and rtl pass on the whole netlist. The
+       scan flush of the routed top (``make scan-flush-top``, ``scan16``)
+       passes
    * - C9
      - Partition chains ordered by location cross gating domains whose
        latencies differ by up to 100 ps. In ``feed_route`` 4,578 of the
@@ -344,8 +350,10 @@ pending list that holds its latest figure.
        3,120 endpoints to a hold repair that did not end (``top_route_7``)
        and was dropped. The hold and output errors are not covered, and the
        views are not corrected.
-     - ``make metrics-view-error`` (``view_error_2``); open, pending row
-       ``own_flat_timing``
+     - ``make metrics-view-error`` (``view_error_2``). The views are still
+       not corrected; the ECO's second round repairs slow hold to 20 ps,
+       which covers the hold error measured at the partition outputs, and
+       ``metrics17`` passes flat timing in both modes
    * - C16
      - One 119-load net in the partition reads 0.3407 ns of slew at FF in
        sign-off against 0.32 ns, where the flow's extraction gives 0.316 ns
@@ -494,8 +502,45 @@ pending list that holds its latest figure.
        scan path 11.7 ps worse than the views do (``top_signoff_10``,
        ``metrics15``).
      - S
-     - Open. Routing only the changed nets, a margin that covers the last
-       route, repeaters at placement on the south ports' channel nets and
-       a slew session at FF are the fixes left.
-     - open, pending rows ``arb_top:slack``, ``arb_top:electrical`` and
-       ``own_flat_timing``
+     - The second round's slow hold sessions repair to 20 ps, which covers
+       the last route's move and the view error at the partition outputs;
+       a repeater within 12 um of a row is moved onto it instead of taken
+       out; slew is repaired at SS and then at FF; nets not yet routed are
+       judged on estimates raised to 1.4 times the capacitance and 1.1
+       times the resistance a micron (edaabcd); the setup sessions read the
+       host outputs 15 ps tighter for the register that flat timing counts
+       them from. Routing only the changed nets stays undone for the ECO's
+       own rounds.
+     - ``top_route_16``: ``top_signoff_11`` and ``top_signoff_12`` meet
+       setup (+11.8 ps) and hold (+17.7 ps at SS, +3.7 ps at FF) in both
+       modes with no slew pin at any corner; ``metrics16`` passes flat
+       setup (+17.6 ps) and hold (+4.9 ps at SS, +3.7 ps at FF) in both
+       modes
+   * - C28
+     - The scan enable reached its 6,500 loads through a chain of BUFx24
+       repeaters with 44 to 107 loads each in the spine's rows. The router
+       joined those pins in chains on M1 and M2, and the farthest read
+       0.338 ns at FF behind 113 ps of wire, where placement estimates,
+       raised or not, read no miss (first try of ``top_route_16``).
+     - M
+     - The ECO's slew sessions bound the scan enable's nets to 32 loads,
+       as the partition bounds its own (a45d58e, 7e79cba). Bounding every
+       net put chains of BUFx2 on the stations' select nets and setup read
+       -93.7 ps at SS (second try of ``top_route_16``), so the other 61
+       nets over 32 loads are held untouched while the bound applies.
+     - ``top_signoff_11``: electrical passes, 13 of 13 items, no slew pin
+       at SS, TT or FF
+   * - C29
+     - Sign-off's routing check, which reads the wires back from DEF,
+       found M4 of one net 1 nm inside the spacing and end-of-line
+       keep-out of a VDD via's M4 landing, which the ECO's own route had
+       not reported; the deck's M4.S.1 found the same place
+       (``top_signoff_11``).
+     - S
+     - A route fix stage between the ECO and the final stage routes the
+       nets listed in ``flow/arb_top/route_fixes.tsv`` again alone and
+       keeps every other wire (d47878d).
+     - ``top_route_16``: the net routed again with no violation, and the
+       database differs from the ECO's in that net alone but for three
+       clock nets' taper flags; ``top_signoff_12``: routing and drc pass,
+       SIGNOFF PASS

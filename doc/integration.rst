@@ -11,8 +11,11 @@ and flat timing needs its netlist and SPEF. The ports, formats and registers
 are given in the Cataract-ARB interface specification, and the floorplan,
 clocking and budgets are derived in the Cataract-ARB design plan.
 
-The design is not signed off. Figures below are those of the last recorded
-runs and name the run that gave them, as listed in Cataract-ARB runs.
+Both levels are signed off: the partition by ``feed_signoff_10`` on
+``feed_route_8``, the top by ``top_signoff_12`` on ``top_route_16``.
+Release 1.0 has not been made (see 'Known limitations'). Figures below are
+those of the last recorded runs and name the run that gave them, as listed
+in Cataract-ARB runs.
 Every SRAM has a typical timing view only, so timing figures that rest on it
 are estimates.
 
@@ -184,10 +187,10 @@ pins        488 pins equal to the final database
 ``make handoff-check-broken`` on that set failed each of its six damaged
 views on that view alone. The top's final database did not exist when these
 notes were written at first. The top's set was then made by ``make
-handoff-top HANDOFF_TOP_RUN=top_route_15`` on a clean checkout at
-``4def5dd``, from the routed top that ``top_signoff_10`` judged (not
-signed off, see 'Known limitations'). ``make handoff-check-manifest
-handoff-check-top`` on it gave the figures below.
+handoff-top HANDOFF_TOP_RUN=top_route_16`` on a clean checkout at
+``91eb11d``, from the routed top that ``top_signoff_12`` judged.
+``make handoff-check-manifest handoff-check-top`` on it gave the figures
+below.
 
 ==========  ===================================================================
 View        ``make handoff-check-top``
@@ -195,7 +198,7 @@ View        ``make handoff-check-top``
 manifest    21 files of both levels match their sizes and hashes
 LEF         373.140 x 369.630 um, 1,356 signal pins, VDD and VSS
 Liberty     1,358 pins and 1,887 arcs at each of SS, TT and FF
-netlist     33,247 instances, 6,522 scan flops, 9 chains driven
+netlist     34,477 instances, 6,522 scan flops, 9 chains driven
 SPEF        every loaded driver annotated, 598 drivers without load
 GDS         top cell ``arb_top``, 47 layers, routing M1 to M9, extent equal
             to the die
@@ -310,25 +313,25 @@ ordinary synchronous paths.
 The insertion delay from the ``clk`` pin is limited to 600 ps to any
 ``clk`` sink and to 710 ps through the divider, and the spread of arrivals
 over the sinks of one clock across both levels to 100 ps. The last recorded
-figures (``make metrics-clock-tree`` on ``top_route_15`` with
-``feed_route_8``, ``metrics15``, flat, with each copy's parasitics) are
+figures (``make metrics-clock-tree`` on ``top_route_16`` with
+``feed_route_8``, ``metrics17``, flat, with each copy's parasitics) are
 listed below.
 
 ============================  ==========  ==========================================
-Figure                        Limit       ``top_route_15``
+Figure                        Limit       ``top_route_16``
 ============================  ==========  ==========================================
-``clk`` insertion             600 ps      562.7 ps (SS)
-``axil_clk`` insertion        710 ps      580.5 ps (SS)
-``clk`` spread                100 ps      91.2 ps (SS), 67.2 ps (FF)
-``axil_clk`` spread           100 ps      95.9 ps (SS), 54.7 ps (FF)
-divider flop                  -           93.5 ps early, 107.8 ps late (SS)
+``clk`` insertion             600 ps      568.7 ps (SS)
+``axil_clk`` insertion        710 ps      577.4 ps (SS)
+``clk`` spread                100 ps      92.1 ps (SS), 68.0 ps (FF)
+``axil_clk`` spread           100 ps      95.9 ps (SS), 54.8 ps (FF)
+divider flop                  -           98.8 ps early, 113.7 ps late (SS)
 ============================  ==========  ==========================================
 
 The divider flop is a clock source, not a ``clk`` sink, and is reported on
 its own line. The top's flops are delayed up to the latest of them and the
 trunk brings the partitions' registers up to them; the trunk reaches the
 partition pins at about 233 ps at SS in the flow's figures. Insertion and
-spread pass at both corners, the spread with 8.8 ps to spare at SS
+spread pass at both corners, the spread with 7.9 ps to spare at SS
 (design plan, 'Clocks').
 
 
@@ -382,10 +385,10 @@ them.
 Chain      Clock            Path                                         Flops
 =========  ===============  ===========================================  ==============
 0 to 7     ``clk``          ``scan_in[k]``, chain k of ``u_feed0`` to    5,160 to 5,200
-                            ``u_feed3`` and a share of the top's own     (``top_route_15``)
+                            ``u_feed3`` and a share of the top's own     (``top_route_16``)
                             ``clk`` flops, ``scan_out[k]``
 8          ``axil_clk``     ``scan_in[8]``, the top's ``axil_clk``       92
-                            flops, ``scan_out[8]``                       (``top_route_15``)
+                            flops, ``scan_out[8]``                       (``top_route_16``)
 k of a     ``clk``          chain k of one partition                     1,093 or 1,094
 partition                                                                (``feed_route``)
 =========  ===============  ===========================================  ==============
@@ -393,7 +396,7 @@ partition                                                                (``feed
 The order of chains 0 to 7 above is that of the design plan under
 'Top-level chains': each runs through the four partitions first and ends on
 about 800 of the top's own flops. ``make scan-flush-top`` on
-``top_route_15`` shifted every chain of the routed netlist with no mismatch
+``top_route_16`` (``scan16``) shifted every chain of the routed netlist with no mismatch
 (41,518 scan flops, all in chains).
 
 
@@ -440,9 +443,9 @@ are estimates.
 ==============  ==========  ===================================
 Level           Limit       Last recorded
 ==============  ==========  ===================================
-top             2.5%        1.94% on VDD, 2.12% on VSS (``top_signoff_10``)
+top             2.5%        1.94% on VDD, 2.12% on VSS (``top_signoff_12``)
 partition       0.5%        0.42% on VDD, 0.39% on VSS (``feed_signoff_10``)
-both            3%          2.118% + 0.420% = 2.538% (``make metrics-ir``, ``metrics15``)
+both            3%          2.118% + 0.420% = 2.538% (``make metrics-ir``, ``metrics17``)
 ==============  ==========  ===================================
 
 
@@ -454,14 +457,14 @@ Idle means no line valid at any line port, no AXI4-Lite access, and
 over the idle window of the testbench's idle run (3,446 to 23,446 ns, the
 window that the RTL run records), against that of the whole workload run,
 both simulated at gate level on the routed netlists with zero delay and
-annotated on 98.54% of driver pins (``make metrics-idle-power``,
-``idle_power_5`` on ``top_route_15`` with ``feed_route_8``).
+annotated on 98.55% of driver pins (``make metrics-idle-power``,
+``idle_power_6`` on ``top_route_16`` with ``feed_route_8``).
 
 ======  ==================  ==================  ==========  ==========
 Corner  Idle                Full load           Ratio       Limit
 ======  ==================  ==================  ==========  ==========
-SS      11.510 mW           93.900 mW           12.26%      15%
-TT      4.836 mW            101.200 mW          4.78%       not judged
+SS      11.520 mW           94.200 mW           12.23%      15%
+TT      4.840 mW            101.500 mW          4.77%       not judged
 ======  ==================  ==================  ==========  ==========
 
 The SRAMs' power, which comes from their typical views and the stated
@@ -521,33 +524,28 @@ chip level the following remain:
 10. Known limitations
 ===============================================================================
 
-The design is not signed off. The misses of the last recorded runs are
-listed below. ``signoff/pending`` holds each with its figure and cause.
+Both levels are signed off and ``signoff/pending`` is empty. Release 1.0
+has not been made: the partition passes ``signoff run --release``
+(``feed_release_1``), the top's release run had not ended when these notes
+were last written, and the rebuild of both levels from an empty build folder
+by ``make signoff`` has not been run. What remains below the limits or
+outside the sign-off is listed here.
 
 =================================  ============================================  ==================
 Item                               Figure                                        Run
 =================================  ============================================  ==================
-top hold, SS                       -5.4 ps, 2 endpoints, one scan path from      ``top_signoff_10``
-                                   ``u_feed3/scan_out[4]``, both modes
-top slew over 0.32 ns              62 pins at SS, 58 at TT, 83 at FF, the        ``top_signoff_10``
-                                   south ports' channel nets and the scan
-                                   enable's fan-out
-flat setup across both levels      -4.6 ps at SS, 2 endpoints                    ``metrics15``
-                                   (``host_tdata[399]``)
-flat hold across both levels       -17.1 ps at SS, 35 endpoints, both modes      ``metrics15``
+top hold, FF                       +3.7 ps, the least margin of the top's        ``top_signoff_12``
+                                   checks
+clock spread across both levels    92.1 ps at SS against 100 ps                  ``metrics17``
 partition views                    optimistic by up to 43.3 ps (setup, SS) and   ``view_error_2``
                                    25.3 ps (hold, FF) against the routed
-                                   partition
+                                   partition; the top's ECO covers the
+                                   measured error by margins
+partition hold buffers             3,457, against a goal of well under 3,000    ``feed_route_8``
 =================================  ============================================  ==================
-
-The top's setup, clocks, IR drop, LVS, equivalence and every other check of
-``top_signoff_10`` pass; the partition is signed off (``feed_signoff_10``
-and ``feed_signoff_11``).
 
 The hand-off set itself has these limits:
 
-* The top's set comes from a routed top that is not signed off (see the
-  table above).
 * The timing models hold the functional mode only, and the top's models
   have no arcs on the AXI4-Lite ports. Shift timing and the AXI4-Lite
   interface are given by the netlist, the SPEF and the SDC.

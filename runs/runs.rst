@@ -677,23 +677,107 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - -
      - -
      - idle 11.510 mW against 93.900 mW of standard-cell power at SS, 12.26% (limit 15%); 4.78% at TT (4.836 against 101.200 mW); gate-level idle run 3,446 to 23,446 ns and whole workload run; 98.54% of driver pins annotated; about 1 h 45 min beside the sign-off (record ``top_route_15``)
+   * - ``feed_release_1`` (arb_feed, ``signoff run -j 4 --release`` on ``feed_route_8``)
+     - 706f3e8
+     - sign-off, release bars
+     - +17.6 (SS)
+     - 0
+     - +0.59 (FF)
+     - 0
+     - drc passes
+     - SIGNOFF PASS: 29 checks pass, record among them (the figures lie within 2% of ``runs/signoff.csv``); 64 minutes beside the top's ECO (record ``top_route_16``)
+   * - ``top_route_16`` (arb_top, ECO stage again on the routed top of ``top_route_15``: slew at SS and FF, repeaters moved onto rows within 12 um, raised estimates for unrouted nets, the scan enable bounded to 32 loads, second-round slow hold margin 20 ps, host outputs 15 ps tighter; route fix stage)
+     - 7e79cba, d47878d
+     - GDS
+     - +12.1 (ECO)
+     - 0
+     - +3.7 (fast, ECO)
+     - 0
+     - 0 (router)
+     - two tries stopped: the first (edaabcd) at its first route, with 39 scan-enable pins at 0.338 ns at FF that repair did not see; the second (a45d58e), whose fanout bound on every net put BUFx2 chains on select nets, at -93.7 ps after its first route; 34,468 cells; route fix of one net in 23 minutes (record ``top_route_16``)
+   * - ``top_signoff_11`` (arb_top, whole ``signoff run -j 10 --record`` on ``top_route_16`` before the route fix stage)
+     - 706f3e8
+     - sign-off
+     - +11.8 (SS)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 2 (one place)
+     - SIGNOFF FAIL: 27 checks pass, slack, electrical and clocks among them; routing and drc fail at one M4 spacing to a VDD via at 326.60, 164.96 um; no slew pin at any corner; 279.12 mW; 68 minutes beside the own checks, the idle-power simulations and a route trial (record ``top_route_16``)
+   * - ``metrics16`` (``make metrics`` checks of flat timing, clock tree, clock gating and SLVT share on ``top_route_16`` before the route fix stage, with ``feed_route_8``)
+     - 7e79cba
+     - own checks
+     - +17.6
+     - 0
+     - +3.7 (FF)
+     - not run
+     - not run
+     - flat hold +4.9 ps at SS in both modes; clk insertion 568.6 ps, skew 92.1 ps at SS and 67.9 ps at FF; axil_clk 577.3 ps and 95.9 ps; clock gating 93.16% (top); SLVT 0.00% (top) (record ``top_route_16``)
+   * - ``scan16`` (``make scan-flush-top`` on the final netlist of ``top_route_16``)
+     - d47878d
+     - own check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - all nine chains flush with no mismatch: chains 0 to 7 hold 5,160 to 5,200 flops, chain 8 holds 92, 41,518 scan flops (record ``top_route_16``)
+   * - ``metrics17`` (``make metrics`` checks of flat timing, clock tree, clock gating and SLVT share on the final database of ``top_route_16``, after the route fix stage, with ``feed_route_8``)
+     - d47878d
+     - own checks
+     - +17.6
+     - 0
+     - +3.7 (FF)
+     - not run
+     - not run
+     - flat hold +4.9 ps at SS and +3.7 ps at FF in both modes, setup met in both; clk insertion 568.7 ps, skew 92.1 ps at SS and 68.0 ps at FF; axil_clk 577.4 ps, skew 95.9 ps and 54.8 ps; divider flop 98.8 ps early and 113.7 ps late; clock gating 93.16% (top); SLVT 0.00% (top) (record ``top_route_16``)
+   * - ``idle_power_6`` (``make metrics-idle-power`` on the final netlists of ``top_route_16`` with ``feed_route_8``; idle window from the RTL run of ``top_signoff_10``, same RTL)
+     - d47878d
+     - own check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - idle 11.520 mW against 94.200 mW of standard-cell power at SS, 12.23% (limit 15%); 4.77% at TT (4.840 against 101.500 mW); 98.55% of driver pins annotated; 98 minutes beside the sign-off runs (record ``top_route_16``)
+   * - ``top_signoff_12`` (arb_top, whole ``signoff run -j 10 --record`` on ``top_route_16`` after the route fix stage)
+     - 085aef1
+     - sign-off
+     - +11.8 (SS)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - drc passes
+     - SIGNOFF PASS: 29 checks pass, five not applicable, the pending list empty; hold +17.7 ps at SS and +15.3 ps at TT in both modes; no slew pin at any corner; IR 1.94% (VDD) and 2.12% (VSS); 279.12 mW; figures recorded; 51 minutes (record ``top_route_16``)
+   * - ``metrics17`` IR (``make metrics-ir`` on ``top_signoff_12`` and ``feed_release_1``)
+     - 085aef1
+     - own check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - static drop 2.118% (top, VSS) + 0.420% (partition, VDD) = 2.538%, limit 3% (record ``top_route_16``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
 ``top_route_2.rst``, ``top_route_4.rst``, ``top_route_6.rst``, ``feed_route_4.rst``,
 ``top_trial_7.rst``, ``top_route_7.rst``, ``top_trial_10.rst``, ``top_route_10.rst``,
 ``feed_route_7.rst``, ``top_trial_15.rst``, ``feed_route_8.rst``, ``top_route_13.rst``,
-``top_route_14.rst`` and ``top_route_15.rst``.
+``top_route_14.rst``, ``top_route_15.rst`` and ``top_route_16.rst``.
 
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)
 from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.
 ``arb_feed_routed.png`` and ``arb_top_routed.png`` come from
 ``make feed-final-picture`` and ``make top-final-picture``, from the final
-databases of ``feed_route_8`` and ``top_route_15``.
+databases of ``feed_route_8`` and ``top_route_16``.
 
 The continuous-integration checks were rehearsed on a clean clone at
-24b47bc with an empty home folder (``bash .ci/run``): all seven steps
+91eb11d with an empty home folder (``bash .ci/run``): all seven steps
+passed in 29 minutes, the top's function checks (1,765 s) the longest,
+beside the top's sign-off, the own checks and the idle-power simulation.
+A rehearsal at 24b47bc with an empty home folder (``bash .ci/run``): all seven steps
 passed in 26 minutes, beside the idle-power simulation on the same
 machine. A rehearsal at 0d0aa1d passed all seven in 22 minutes, the top's
 function checks (1,325 s) the longest, beside the top build of

@@ -31,17 +31,17 @@ arb_top,bench_msgs_per_cycle,0.9836
 arb_top,bench_msgs_per_cycle_19b,0.8306
 arb_top,bench_offered_per_cycle,0.9836
 arb_top,bench_offered_per_cycle_19b,0.8306
-arb_top,cell_area_um2,5073.17
+arb_top,cell_area_um2,5241.96
 arb_top,core_area_um2,134734
 arb_top,die_area_um2,137924
 arb_top,excepted_endpoints,26
 arb_top,exceptions,8
-arb_top,hold_slack_ns,-0.005392
+arb_top,hold_slack_ns,0.003705
 arb_top,keep_up_ratio,1
 arb_top,max_delays_ns,1
 arb_top,period_ns,1
-arb_top,power_mw,278.773
-arb_top,setup_slack_ns,0.010359
+arb_top,power_mw,279.115
+arb_top,setup_slack_ns,0.011767
 arb_top,synth_cells,19011
 arb_top,timed_endpoints,30672
-arb_top,wire_length_um,412147
+arb_top,wire_length_um,416572

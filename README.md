@@ -10,7 +10,7 @@ all.
 
 ![Routed top](runs/arb_top_routed.png)
 
-The routed top of `top_route_15` (commit 9f0674f): the four partitions in two rows, the spine
+The routed top of `top_route_16` (commit d47878d): the four partitions in two rows, the spine
 between them with the line stations at the west edge, the staging FIFO SRAMs
 and the host merge in the east strip, the plain channel between the north
 partitions, and the channel between the south partitions, whose rows hold
@@ -30,9 +30,9 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | keep-up ratio (resolved over offered) | at least 0.999 | 1.000 | same |
 | resolution with both queues full | at least 0.999 | 1.00 | bench `test=drain`, same |
 | latency, last line word to first host word | 22 cycles | 12 cycles | bench `test=workload`, same |
-| line and branch coverage | at least 90% | 99.9% and 99.3% (partition), 99.1% and 98.4% (top) | `feed_signoff_7`, `top_signoff_9` |
-| mutants caught | 26 of 30 | 26 of 30 (86.7%) at each level | `feed_signoff_7`, `top_signoff_9` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable | `feed_signoff_10`, e7b3c8c, and `feed_signoff_11` on the same database, c6fb525 |
+| line and branch coverage | at least 90% | 99.9% and 99.3% (partition), 99.1% and 98.4% (top) | `feed_signoff_7`, `top_signoff_11` |
+| mutants caught | 26 of 30 | 26 of 30 (86.7%) at each level | `feed_signoff_7`, `top_signoff_11` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable; with the release bars, 29 pass | `feed_signoff_10`, e7b3c8c, `feed_signoff_11` on the same database, c6fb525, and `feed_release_1` (`--release`), 706f3e8 |
 | partition setup and hold, routed (sign-off) | WNS at least 0 | +17.6 ps (setup, SS), +0.59 ps (hold, FF) | `feed_signoff_10`, e7b3c8c |
 | partition die | at most 25,900 um2 | 25,627 um2 (160.06 x 160.11 um) | `feed_signoff_10` |
 | partition cells | 92,000 ceiling (46,000 planned) | 41,752 counted by the sign-off size check, with 3,457 hold buffers and 560 fanout buffers from the repair stage | `feed_signoff_10`, `feed_route_8` |
@@ -41,31 +41,34 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | partition power, workload | | 54.84 mW | `feed_signoff_10` |
 | IR drop, partition | at most 0.5% | 0.41971% on VDD (2.94 mV), 0.38586% on VSS (2.70 mV) | `feed_signoff_10`, e7b3c8c |
 | partition utilization | 54% at the start | 54.01% at the start, 61.37% as built | `make metrics-utilization` on `feed_route_6` |
-| SLVT share | at most 28% at each level | 7.90% (partition), 0.00% (top) | `make metrics-vt` on `feed_route_8` and `top_route_15` (`metrics15`) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, drc, lvs, equiv, rtl, crossings, clocks, ir, mutants and levels among them; open on slack (one scan path, hold -5.4 ps at SS) and electrical (62 slew pins at SS) | `top_signoff_10`, 4def5dd (layout at 9f0674f) |
-| top setup and hold, routed (sign-off) | WNS at least 0 | setup +10.4 ps (SS), output setup met; hold -5.4 ps at SS on 2 endpoints (scan path from `u_feed3/scan_out[4]`, func and shift), met at TT and FF; shift hold at the AXI4-Lite inputs met | `top_signoff_10` |
-| top die | at most 139,500 um2 | 137,924 um2 (373.14 x 369.63 um) | `top_signoff_10` |
-| top's own cells | 38,000 ceiling (19,000 planned) | 19,011 in synthesis, 33,238 routed with hold, repair and clock delay buffers | `top_route_15`, `top_signoff_10` |
-| top power, workload | | 278.77 mW (both levels) | `top_signoff_10` |
-| clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 562.7 ps (clk) and 580.5 ps (axil_clk) at SS, flat | `make metrics` on `top_route_15` (`metrics15`) |
-| clock spread across both levels | at most 100 ps | clk 91.2 ps (SS) and 67.2 ps (FF); axil_clk 95.9 ps (SS) and 54.7 ps (FF), flat | `make metrics` on `top_route_15` (`metrics15`) |
-| flat setup and hold across both levels | WNS at least 0 | setup -4.6 ps (SS, 2 endpoints, `host_tdata[399]`); hold -17.1 ps (SS, 35 endpoints) in both modes, +3.8 ps (FF) in both modes | `make metrics` on `top_route_15` (`metrics15`) |
+| SLVT share | at most 28% at each level | 7.90% (partition), 0.00% (top) | `make metrics-vt` on `feed_route_8` and `top_route_16` (`metrics17`) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, five not applicable | `top_signoff_12`, 085aef1 (layout at d47878d) |
+| top setup and hold, routed (sign-off) | WNS at least 0 | setup +11.8 ps (SS); hold +17.7 ps (SS), +3.7 ps (FF), in both modes; output setup and shift hold at the AXI4-Lite inputs met | `top_signoff_12` |
+| top die | at most 139,500 um2 | 137,924 um2 (373.14 x 369.63 um) | `top_signoff_12` |
+| top's own cells | 38,000 ceiling (19,000 planned) | 19,011 in synthesis, 34,468 routed with hold, repair, scan-enable and clock delay buffers | `top_route_16`, `top_signoff_12` |
+| top power, workload | | 279.12 mW (both levels) | `top_signoff_12` |
+| clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 568.7 ps (clk) and 577.4 ps (axil_clk) at SS, flat | `make metrics` on `top_route_16` (`metrics17`) |
+| clock spread across both levels | at most 100 ps | clk 92.1 ps (SS) and 68.0 ps (FF); axil_clk 95.9 ps (SS) and 54.8 ps (FF), flat | `make metrics` on `top_route_16` (`metrics17`) |
+| flat setup and hold across both levels | WNS at least 0 | setup +17.6 ps (SS); hold +4.9 ps (SS) and +3.7 ps (FF), in both modes | `make metrics` on `top_route_16` (`metrics17`) |
 | partition views against the routed partition | | optimistic by up to 43.3 ps (setup, SS) and 25.3 ps (hold, FF) | `view_error_2` |
-| IR drop, both levels | 2.5% and 0.5%, 3% together | 2.118% (top, VSS) + 0.420% (partition, VDD) = 2.538% | `make metrics-ir` on `top_signoff_10` and `feed_signoff_10` |
-| idle power against full load | at most 15% at SS | 12.26% at SS (11.510 mW against 93.900 mW), 4.78% at TT | `idle_power_5` on `top_route_15` with `feed_route_8`, 9f0674f |
-| flops behind clock gates | at least 90% | 99.95% (partition), 93.16% (top) | `make metrics` on `feed_route_8` and `top_route_15` (`metrics15`) |
+| IR drop, both levels | 2.5% and 0.5%, 3% together | 2.118% (top, VSS; VDD 1.937%) + 0.420% (partition, VDD) = 2.538% | `make metrics-ir` on `top_signoff_12` and `feed_release_1` (`metrics17`) |
+| idle power against full load | at most 15% at SS | 12.23% at SS (11.520 mW against 94.200 mW), 4.77% at TT | `idle_power_6` on `top_route_16` with `feed_route_8`, d47878d |
+| flops behind clock gates | at least 90% | 99.95% (partition), 93.16% (top) | `make metrics` on `feed_route_8` and `top_route_16` (`metrics17`) |
 
 ## Status
 
 The partition is signed off: `feed_signoff_10` gives SIGNOFF PASS on
-`feed_route_8` (commit e7b3c8c). The top is not, and release 1.0 has not
-been made. The RTL of both levels was frozen at commit `2bc369d` (design
-plan, 'RTL freeze'). Changes at the top followed, each on a sign-off
-report: the host merge's output stage became a two-entry buffer
-(`60d777f`), and at `0f1072f` the link stations' select flag and the host
-merge's read pointer got one copy for each slice of the data that they
-select. The RTL passes its testbench and has 99% line coverage at both
-levels.
+`feed_route_8` (commit e7b3c8c), and `feed_release_1`, the same database
+judged with the release bars (`signoff run --release`, checkout 706f3e8),
+passes 29 checks. The top is signed off too: `top_signoff_12` gives
+SIGNOFF PASS on `top_route_16` (layout at commit d47878d), and the signoff
+pending list is empty. Release 1.0 has not been made (see 'Open items').
+The RTL of both levels was frozen at commit `2bc369d` (design plan, 'RTL
+freeze'). Changes at the top followed, each on a sign-off report: the host
+merge's output stage became a two-entry buffer (`60d777f`), and at
+`0f1072f` the link stations' select flag and the host merge's read pointer
+got one copy for each slice of the data that they select. The RTL passes
+its testbench and has 99% line coverage at both levels.
 
 The partition has a designed clock tree, scan chains stitched by clock
 leaf, a fanout bound of 32, and a repair stage that bypasses the tree's
@@ -76,22 +79,24 @@ arrive within 29.5 ps of the flops' mean at SS. The ECO stage reads the
 SDC on the extracted parasitics and mends the last hold misses by
 threshold swaps.
 
-The top's last whole build and sign-off are `top_route_15` (layout at
-commit 9f0674f) and `top_signoff_10` (checkout 4def5dd), on the signed-off
-partition: 27 checks pass, clocks, levels, drc and lvs among them, and
-setup, output setup and shift hold at the AXI4-Lite inputs are met. The
-build gave the channel between the south partitions rows up to the spine,
-moved 98 far clock sinks to nearer leaves of their branch, kept the
-partitions' reset registers one flop each, and kept the ECO's hold buffers
-in the die's west margin. Open are hold on one scan path (-5.4 ps at SS, 2
-endpoints, moved by the ECO's last full route) and 62 slew pins at SS (83
-at FF) on the south ports' channel nets and the scan enable's fan-out. The
-own checks on the same top (`metrics15`) pass clock insertion and spread
-across both levels (91.2 ps at SS), IR drop of both levels (2.538%), clock
-gating and SLVT share, and miss flat timing (setup -4.6 ps and hold
--17.1 ps at SS). The hand-off set of both levels was made and read back
-(`make handoff`, `make handoff-check`), and every chain of the routed top
-flushes (`make scan-flush-top`).
+The top's last build is `top_route_16`: its ECO stage at commit 7e79cba on
+the routed top of `top_route_15` (rows up the south channel, far clock
+sinks moved, reset copies kept), and a route fix stage at d47878d. The ECO
+repairs slew at SS and then at FF, moves repeaters within 12 um of a row
+onto it, judges unrouted nets on raised estimates, bounds the scan
+enable's nets to 32 loads, repairs the second round's slow hold to 20 ps
+and reads the host outputs' budget 15 ps tighter; the route fix stage
+routes again alone the one net whose M4 broke spacing to a VDD via in
+`top_signoff_11`. `top_signoff_12` (checkout 085aef1) gives SIGNOFF PASS
+with 29 checks passing: setup +11.8 ps at SS, hold +17.7 ps at SS and +3.7
+ps at FF in both modes, no slew pin over the limit at any corner, routing
+and drc clean. The own checks on the same top pass flat setup and hold
+across both levels in both modes, clock insertion and spread, clock gating
+and SLVT share (`metrics17`), IR drop of both levels (2.118% + 0.420% =
+2.538%, `metrics17`) and idle power (12.23% at SS, `idle_power_6`). The
+hand-off set of both levels was made and read back (`make handoff`, `make
+handoff-check`), and every chain of the routed top flushes (`make
+scan-flush-top`, `scan16`).
 
 ## Documents
 
@@ -135,7 +140,8 @@ input by `make metrics-selftest` and the `-broken` targets.
 
 ## Open items
 
-Each open item of the sign-off stands in `signoff/pending`. Beyond those:
+`signoff/pending` is empty: both levels pass every sign-off check. What
+remains open or close to its limit:
 
 - The top's tree balances at SS with delay buffers, which lose half their
   delay at FF, beside branches of long wire that keep theirs, so registers
@@ -147,40 +153,52 @@ Each open item of the sign-off stands in `signoff/pending`. Beyond those:
   (`feed_signoff_10`): those port registers sit below a leaf buffer that
   drives a long wire and are clocked about 50 ps after the register that
   the budgets count from at FF.
-- The clock skew across both levels passes at 91.2 ps at SS
-  (`metrics15`), with little room: the partition's own sinks spread over
+- The clock skew across both levels passes at 92.1 ps at SS
+  (`metrics17`), with little room: the partition's own sinks spread over
   about 100 ps at SS in its slow view (its SRAM clocks led on purpose), and
   the top's flops fit inside that span only since the far-sink rule took
   the long leaf wires off the latest of them (72.6 ps of spread in the
   flow's figures, 108.9 ps on `top_route_14`).
-- The channel between the south partitions has rows up to the spine, and
-  the shift sessions' hold buffers at the AXI4-Lite inputs now find them
-  (shift hold met at those inputs in `top_signoff_10`). Placement repair
-  put only 23 repeaters there, though, and the south ports' nets still
-  break the slew limit: a BUFx8 at the foot drives 165 um (0.434 ns at
-  SS). The ECO's last slew session reads no pin at SS on its extracted
-  figures and is followed by the last full route, which moves every net;
-  no session repairs slew at FF. 62 pins at SS, 58 at TT and 83 at FF
-  remain (`top_signoff_10`). A wire-length bound on those nets at
-  placement and a slew session at FF are the fixes left.
+- The south ports' nets up the channel between the south partitions get
+  their repeaters from the top ECO's slew sessions, which move a repeater
+  within 12 um of a row onto it: placement repair still puts only 23
+  repeaters in the channel, and a wire-length bound at placement is not
+  built. In those sessions repair_design judges the fixes that it tries
+  without wire (EST-0027, on a database read with extracted parasitics),
+  so the second pass on raised placement estimates is what mends the
+  unrouted nets; the factors of 1.4 and 1.1 rest on two nets measured on
+  `top_route_15`.
 - The partition's timing views leave out the constraints' 5% derates and
   are optimistic by up to 43.3 ps. The top's repair covers the inputs'
-  setup share by clock uncertainty at the partitions' clock pins, and the
+  setup share by clock uncertainty at the partitions' clock pins, the
   ECO's hold sessions count the core inputs' minimum delay 12 ps early,
-  which covers the 10 ps by which flat timing read the timestamp inputs'
-  hold worse (`metrics13`). The views themselves are not corrected.
+  and the second round's slow hold sessions repair to 20 ps, which covers
+  the partition outputs' hold error; flat timing passes (`metrics17`).
+  The views themselves are not corrected.
 - The partition holds 3,457 hold buffers from its repair stage
   (`feed_route_8`; 5,113 in `feed_route_6`, 13,528 before chains were
   stitched by clock leaf). The goal of well under 3,000 is not met.
-- The top ECO's routing session routes the whole top again, since routing
-  only the touched nets ended on signal 11 (`top_trial_7`). That route
-  moves the figures that the sessions before it repaired: one scan path
-  from `u_feed3/scan_out[4]` read +8.0 ps after the slow hold session and
-  misses hold by 5.4 ps at SS in `top_signoff_10` (2 endpoints).
-- Release 1.0 waits for both levels to be signed off. `make handoff` and
-  `make handoff-check` were run on `feed_route_8` and `top_route_15`
-  (checkouts ec03e1a and 4def5dd), and every read-back passed;
-  `make handoff-check-broken` failed each damaged view on that view alone.
+- The top ECO's routing sessions route the whole top again, since routing
+  only the touched nets ended on signal 11 (`top_trial_7`). A full route
+  moved one scan path's hold by 13.4 ps (`top_route_15`); the second
+  round's 20 ps hold margin and the raised estimates cover that move on
+  `top_route_16`, but do not remove it. The route fix stage routes the
+  nets of `flow/arb_top/route_fixes.tsv` alone with every other wire kept
+  (one net, from `top_signoff_11`); that list is written from a sign-off
+  report, so a changed layout needs its list read again.
+- Release 1.0 is not made. `signoff run --release` passes at the
+  partition (`feed_release_1`); the top's release run (`top_release_1`,
+  on the database that `top_signoff_12` signed off) had not ended when
+  this was written. The rebuild of both levels and every README figure from an empty build folder by `make signoff`,
+  which the release asks for with its duration, has not been run: its
+  parts took about 1 h 30 min for the partition's layout (`feed_route_8`),
+  2 h for the top's (`top_route_15`), 1 h for each level's sign-off run
+  and 1 h 45 min for idle power, more than was left beside
+  `top_route_16`.
+  `make handoff` and `make handoff-check` were run on `feed_route_8` and
+  `top_route_16` (checkouts ec03e1a and 91eb11d), and every read-back
+  passed; `make handoff-check-broken` failed each damaged view on that
+  view alone.
 - The interface specification says that a load of E stalls resolution two
   cycles, and the RTL takes three. The testbench allows three.
 - Four mutants survive at each level; at the top, the gap log's handshake
