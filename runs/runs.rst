@@ -678,7 +678,7 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - -
      - idle 11.510 mW against 93.900 mW of standard-cell power at SS, 12.26% (limit 15%); 4.78% at TT (4.836 against 101.200 mW); gate-level idle run 3,446 to 23,446 ns and whole workload run; 98.54% of driver pins annotated; about 1 h 45 min beside the sign-off (record ``top_route_15``)
    * - ``feed_release_1`` (arb_feed, ``signoff run -j 4 --release`` on ``feed_route_8``)
-     - 706f3e8
+     - a45d58e
      - sign-off, release bars
      - +17.6 (SS)
      - 0
@@ -741,7 +741,7 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - -
      - idle 11.520 mW against 94.200 mW of standard-cell power at SS, 12.23% (limit 15%); 4.77% at TT (4.840 against 101.500 mW); 98.55% of driver pins annotated; 98 minutes beside the sign-off runs (record ``top_route_16``)
    * - ``top_signoff_12`` (arb_top, whole ``signoff run -j 10 --record`` on ``top_route_16`` after the route fix stage)
-     - 085aef1
+     - 91eb11d
      - sign-off
      - +11.8 (SS)
      - 0
@@ -750,7 +750,7 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - drc passes
      - SIGNOFF PASS: 29 checks pass, five not applicable, the pending list empty; hold +17.7 ps at SS and +15.3 ps at TT in both modes; no slew pin at any corner; IR 1.94% (VDD) and 2.12% (VSS); 279.12 mW; figures recorded; 51 minutes (record ``top_route_16``)
    * - ``metrics17`` IR (``make metrics-ir`` on ``top_signoff_12`` and ``feed_release_1``)
-     - 085aef1
+     - 91eb11d
      - own check
      - -
      - -

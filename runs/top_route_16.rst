@@ -104,7 +104,7 @@ from a VDD via's M4 landing (spacing and end-of-line keep-out in the
 router's rules, M4.S.1 in the deck). The ECO's own route had reported no
 violation there. The route fix stage was written for it.
 
-``top_signoff_12`` (checkout 085aef1, the pending list empty) on the
+``top_signoff_12`` (checkout 91eb11d, the pending list empty) on the
 route-fixed top gives SIGNOFF PASS: 29 checks pass, and frozen, antenna,
 rebuilt, faults and record are not applicable. Its figures were written to
 ``runs/signoff.csv``. It took 51 minutes at 10 jobs beside the

@@ -32,7 +32,7 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | latency, last line word to first host word | 22 cycles | 12 cycles | bench `test=workload`, same |
 | line and branch coverage | at least 90% | 99.9% and 99.3% (partition), 99.1% and 98.4% (top) | `feed_signoff_7`, `top_signoff_11` |
 | mutants caught | 26 of 30 | 26 of 30 (86.7%) at each level | `feed_signoff_7`, `top_signoff_11` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable; with the release bars, 29 pass | `feed_signoff_10`, e7b3c8c, `feed_signoff_11` on the same database, c6fb525, and `feed_release_1` (`--release`), 706f3e8 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable; with the release bars, 29 pass | `feed_signoff_10`, e7b3c8c, `feed_signoff_11` on the same database, c6fb525, and `feed_release_1` (`--release`), a45d58e |
 | partition setup and hold, routed (sign-off) | WNS at least 0 | +17.6 ps (setup, SS), +0.59 ps (hold, FF) | `feed_signoff_10`, e7b3c8c |
 | partition die | at most 25,900 um2 | 25,627 um2 (160.06 x 160.11 um) | `feed_signoff_10` |
 | partition cells | 92,000 ceiling (46,000 planned) | 41,752 counted by the sign-off size check, with 3,457 hold buffers and 560 fanout buffers from the repair stage | `feed_signoff_10`, `feed_route_8` |
@@ -42,7 +42,7 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | IR drop, partition | at most 0.5% | 0.41971% on VDD (2.94 mV), 0.38586% on VSS (2.70 mV) | `feed_signoff_10`, e7b3c8c |
 | partition utilization | 54% at the start | 54.01% at the start, 61.37% as built | `make metrics-utilization` on `feed_route_6` |
 | SLVT share | at most 28% at each level | 7.90% (partition), 0.00% (top) | `make metrics-vt` on `feed_route_8` and `top_route_16` (`metrics17`) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, five not applicable | `top_signoff_12`, 085aef1 (layout at d47878d) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, five not applicable | `top_signoff_12`, 91eb11d (layout at d47878d) |
 | top setup and hold, routed (sign-off) | WNS at least 0 | setup +11.8 ps (SS); hold +17.7 ps (SS), +3.7 ps (FF), in both modes; output setup and shift hold at the AXI4-Lite inputs met | `top_signoff_12` |
 | top die | at most 139,500 um2 | 137,924 um2 (373.14 x 369.63 um) | `top_signoff_12` |
 | top's own cells | 38,000 ceiling (19,000 planned) | 19,011 in synthesis, 34,468 routed with hold, repair, scan-enable and clock delay buffers | `top_route_16`, `top_signoff_12` |
@@ -59,7 +59,7 @@ derate, so figures that rest on it are estimates. Each run is listed in
 
 The partition is signed off: `feed_signoff_10` gives SIGNOFF PASS on
 `feed_route_8` (commit e7b3c8c), and `feed_release_1`, the same database
-judged with the release bars (`signoff run --release`, checkout 706f3e8),
+judged with the release bars (`signoff run --release`, checkout a45d58e),
 passes 29 checks. The top is signed off too: `top_signoff_12` gives
 SIGNOFF PASS on `top_route_16` (layout at commit d47878d), and the signoff
 pending list is empty. Release 1.0 has not been made (see 'Open items').
@@ -87,7 +87,7 @@ onto it, judges unrouted nets on raised estimates, bounds the scan
 enable's nets to 32 loads, repairs the second round's slow hold to 20 ps
 and reads the host outputs' budget 15 ps tighter; the route fix stage
 routes again alone the one net whose M4 broke spacing to a VDD via in
-`top_signoff_11`. `top_signoff_12` (checkout 085aef1) gives SIGNOFF PASS
+`top_signoff_11`. `top_signoff_12` (checkout 91eb11d) gives SIGNOFF PASS
 with 29 checks passing: setup +11.8 ps at SS, hold +17.7 ps at SS and +3.7
 ps at FF in both modes, no slew pin over the limit at any corner, routing
 and drc clean. The own checks on the same top pass flat setup and hold
