@@ -106,6 +106,7 @@ scan-flush-top`, `scan16`).
 | `doc/plan.rst` | structure, throughput, tolerances, latency, clocks, floorplan, power, scan, sizes, protocol models |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/integration.rst` | hand-off set, ports and budgets, clocks, resets, scan, supplies, open items for the chip |
+| `doc/release.rst` | release notes: what is signed off and what is open before release 1.0 |
 | `tests/cases/README.rst` | the testbench's case files |
 | `runs/runs.rst` | every run that decided something, with its record |
 
