@@ -92,6 +92,8 @@ alone and routed it in 23 minutes with no violation left. Its database
 differs from the ECO's in four nets, read back as DEF: the listed one, and
 three clock trunk nets whose M1 and M2 segments at their pins lost the
 taper flag, which on those layers changes neither width nor spacing.
+Given a list that names a net the database lacks, the stage stopped with
+"route_fix: no net no_such_net" and wrote no database.
 
 2. Sign-off
 ===============================================================================
