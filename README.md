@@ -40,7 +40,7 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | partition clock-pin slew | at most 60 ps at TT | 57.69 ps | `feed_signoff_10` |
 | partition power, workload | | 54.84 mW | `feed_signoff_10` |
 | IR drop, partition | at most 0.5% | 0.41971% on VDD (2.94 mV), 0.38586% on VSS (2.70 mV) | `feed_signoff_10`, e7b3c8c |
-| partition utilization | 54% at the start | 54.01% at the start, 61.37% as built | `make metrics-utilization` on `feed_route_6` |
+| partition utilization | 54% at the start | 54.01% at the start, 61.27% as built | `make metrics-utilization` on `feed_route_8` (`metrics17`) |
 | SLVT share | at most 28% at each level | 7.90% (partition), 0.00% (top) | `make metrics-vt` on `feed_route_8` and `top_route_16` (`metrics17`) |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, five not applicable | `top_signoff_12`, 91eb11d (layout at d47878d) |
 | top setup and hold, routed (sign-off) | WNS at least 0 | setup +11.8 ps (SS); hold +17.7 ps (SS), +3.7 ps (FF), in both modes; output setup and shift hold at the AXI4-Lite inputs met | `top_signoff_12` |
