@@ -526,8 +526,7 @@ chip level the following remain:
 
 Both levels are signed off and ``signoff/pending`` is empty. Release 1.0
 has not been made: the partition passes ``signoff run --release``
-(``feed_release_1``), the top's release run had not ended when these notes
-were last written, and the rebuild of both levels from an empty build folder
+(``feed_release_1``) and so does the top (``top_release_1``), and the rebuild of both levels from an empty build folder
 by ``make signoff`` has not been run. What remains below the limits or
 outside the sign-off is listed here.
 

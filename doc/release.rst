@@ -23,7 +23,7 @@ Level       Verdict                                                Run
 arb_feed    SIGNOFF PASS, 28 checks pass                           ``feed_signoff_10``
 arb_feed    SIGNOFF PASS with the release bars, 29 checks pass     ``feed_release_1``
 arb_top     SIGNOFF PASS, 29 checks pass, pending list empty       ``top_signoff_12``
-arb_top     release bars: not ended when these notes were written  ``top_release_1``
+arb_top     SIGNOFF PASS with the release bars, 30 checks pass     ``top_release_1``
 ==========  =====================================================  ==================
 
 The project's own checks pass on the same databases: flat setup and hold
@@ -41,8 +41,6 @@ Open
 
 * The rebuild of both levels from an empty build folder by ``make
   signoff``, and its duration, which the release asks for.
-* The top's run with the release bars (``top_release_1``), if it has not
-  ended.
 * Margins close to their limits: top hold +3.7 ps at FF
   (``top_signoff_12``), partition hold +0.59 ps at FF at the line inputs
   (``feed_signoff_10``), clock spread 92.1 ps against 100 ps at SS

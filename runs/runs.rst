@@ -758,6 +758,15 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - -
      - -
      - static drop 2.118% (top, VSS) + 0.420% (partition, VDD) = 2.538%, limit 3% (record ``top_route_16``)
+   * - ``top_release_1`` (arb_top, ``signoff run -j 6 --release`` on ``top_route_16``)
+     - 91eb11d
+     - sign-off, release bars
+     - +11.8 (SS)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - drc passes
+     - SIGNOFF PASS: 30 checks pass, record among them; 71 minutes (record ``top_route_16``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,

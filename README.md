@@ -188,9 +188,8 @@ remains open or close to its limit:
   (one net, from `top_signoff_11`); that list is written from a sign-off
   report, so a changed layout needs its list read again.
 - Release 1.0 is not made. `signoff run --release` passes at the
-  partition (`feed_release_1`); the top's release run (`top_release_1`,
-  on the database that `top_signoff_12` signed off) had not ended when
-  this was written. The rebuild of both levels and every README figure from an empty build folder by `make signoff`,
+  partition (`feed_release_1`) and at the top (`top_release_1`, 30
+  checks, on the database that `top_signoff_12` signed off). The rebuild of both levels and every README figure from an empty build folder by `make signoff`,
   which the release asks for with its duration, has not been run: its
   parts took about 1 h 30 min for the partition's layout (`feed_route_8`),
   2 h for the top's (`top_route_15`), 1 h for each level's sign-off run
