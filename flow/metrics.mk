@@ -17,6 +17,7 @@ METRICS_TOP_NETLIST  ?= build/arb_top/final/arb_top.v
 METRICS_TOP_SPEF     ?= build/arb_top/final/arb_top.spef
 METRICS_FEED_RUN     ?= build/signoff/arb_feed
 METRICS_TOP_RUN      ?= build/signoff/arb_top
+METRICS_BENCH_RUN    ?= $(METRICS_TOP_RUN)
 
 METRICS_STA = sta -no_init -no_splash -exit -threads $(METRICS_THREADS)
 METRICS_ENV = METRICS_TOP_NETLIST=$(METRICS_TOP_NETLIST) METRICS_FEED_NETLIST=$(METRICS_FEED_NETLIST) \
@@ -24,6 +25,8 @@ METRICS_ENV = METRICS_TOP_NETLIST=$(METRICS_TOP_NETLIST) METRICS_FEED_NETLIST=$(
 
 METRICS_CHECKS = metrics-flat-timing metrics-clock-tree metrics-clock-gating metrics-vt \
                  metrics-idle-power metrics-ir metrics-utilization metrics-latency
+METRICS_SKIP  ?=
+METRICS_RUN    = $(filter-out $(METRICS_SKIP),$(METRICS_CHECKS))
 
 .PHONY: metrics metrics-selftest metrics-selftest-files metrics-selftest-design $(METRICS_CHECKS)
 
@@ -33,11 +36,15 @@ METRICS_CHECKS = metrics-flat-timing metrics-clock-tree metrics-clock-gating met
 
 # Every check runs after a miss. Each writes its status beside its logs, and
 # the worst is returned. The rows that signoff/pending would need are
-# collected in pending.txt.
+# collected in pending.txt. METRICS_SKIP leaves out checks that have just run
+# on the same databases (make signoff runs idle power beside the top's
+# sign-off run), whose statuses the summary still judges.
 metrics:
 	@mkdir -p $(METRICS_BUILD)
-	@rm -f $(METRICS_BUILD)/*.status $(METRICS_BUILD)/*.pending
-	@for check in $(METRICS_CHECKS); do \
+	@for check in $(METRICS_RUN); do \
+	  rm -f $(METRICS_BUILD)/$$check.*status $(METRICS_BUILD)/$$check.*pending; \
+	done
+	@for check in $(METRICS_RUN); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; \
 	done; \
 	$(METRICS_SUMMARY) $(METRICS_BUILD) $(METRICS_CHECKS)
@@ -85,7 +92,7 @@ metrics-vt:
 
 metrics-idle-power:
 	@$(METRICS_ENV) $(METRICS_CHECK) own_idle_power $(METRICS_BUILD)/metrics-idle-power.log $(METRICS_POWER_TIMEOUT) \
-	  python3 scripts/metrics/idle_power.py --top-report $(METRICS_TOP_RUN)/report.json \
+	  python3 scripts/metrics/idle_power.py --top-report $(METRICS_BENCH_RUN)/report.json \
 	  --top-netlist $(METRICS_TOP_NETLIST) --feed-netlist $(METRICS_FEED_NETLIST) \
 	  --top-spef $(METRICS_TOP_SPEF) --feed-spef $(METRICS_FEED_SPEF) --out $(METRICS_BUILD)/power
 
@@ -105,7 +112,7 @@ metrics-utilization:
 
 metrics-latency:
 	@$(METRICS_CHECK) own_latency $(METRICS_BUILD)/metrics-latency.log 600 \
-	  python3 scripts/metrics/latency.py $(METRICS_TOP_RUN)/bench/run.test=workload.log
+	  python3 scripts/metrics/latency.py $(METRICS_BENCH_RUN)/bench/run.test=workload.log
 
 # ==============================================================================
 # Self-test
