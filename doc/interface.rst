@@ -308,7 +308,8 @@ cycles, which exceeds a full search pass of both queues (at most 2 x 256
 cycles with writes taking the queue's port first).
 
 A load of E[u] from the registers stalls resolution in that cycle and the
-next, and a gap move stalls it for three cycles.
+next, and the heads' verdicts are formed again in the cycle after, so a load
+costs resolution three cycles. A gap move stalls it for three cycles too.
 
 A consumed head is skipped in one cycle, which counts as that cycle's
 resolution like a drop. When both lines have a search hit in one cycle, line
@@ -506,7 +507,7 @@ a buffer write and an egress read on one bank    the read, the write waits in
 a queue write and a search or refill read        the write first
 a counter read in the cycle it counts            the value before the increment
 ``EXPECTED_HI`` write and an emit of that unit   the write wins, resolution
-                                                 stalls two cycles
+                                                 stalls three cycles
 gap events of several feeds                      round robin
 a gap log write and a register read of the log   the write first, the read
                                                  waits one cycle

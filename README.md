@@ -199,8 +199,9 @@ remains open or close to its limit:
   `top_route_16` (checkouts ec03e1a and 91eb11d), and every read-back
   passed; `make handoff-check-broken` failed each damaged view on that
   view alone.
-- The interface specification says that a load of E stalls resolution two
-  cycles, and the RTL takes three. The testbench allows three.
+- A load of E costs resolution three cycles. The interface specification
+  said two until release 1.0, and now states the frozen RTL's three, which
+  the testbench holds as an upper bound (`test=drain`).
 - Four mutants survive at each level; at the top, the gap log's handshake
   in feed 0 (an event is accepted a cycle later and never lost), feed 2's
   root gate held open (power only), a reset write address in feed 0's
