@@ -50,8 +50,8 @@ Open
   by margins, and the views are not corrected.
 * The partition holds 3,457 hold buffers, against a goal of well under
   3,000 (``feed_route_8``).
-* Four mutants survive at each level (26 of 30 caught), and two
-  counterexamples of the protocol models are not yet repeated by the
-  testbench.
+* Mutants survive within the bars: 26 of 30 caught over all modules at
+  the partition and 27 of 30 at the top, 18 of 20 in control logic at each
+  level.
 
 The README's 'Open items' gives each with its cause.

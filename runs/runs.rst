@@ -767,13 +767,32 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - 0
      - drc passes
      - SIGNOFF PASS: 30 checks pass, record among them; 71 minutes (record ``top_route_16``)
+   * - ``so_feed_mut`` (arb_feed, ``signoff run --only lock,design,bench,coverage,mutants -j 3``)
+     - f310d4c
+     - function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - design, bench (15 of 15), coverage (3 of 3) and mutants pass, lock not applicable; 26 of 30 over all modules, 18 of 20 in control logic, control mutant 97 caught by the malformed run; 21 minutes (record ``bench_mutants``)
+   * - ``so_top_mut`` (arb_top, ``signoff run --only lock,design,bench,coverage,mutants -j 3``)
+     - f310d4c
+     - function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - design, bench (15 of 15), coverage (3 of 3) and mutants pass, lock not applicable; 27 of 30 over all modules, 18 of 20 in control logic, mutant 29 caught by the gaps run; 28 minutes (record ``bench_mutants``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
 ``top_route_2.rst``, ``top_route_4.rst``, ``top_route_6.rst``, ``feed_route_4.rst``,
 ``top_trial_7.rst``, ``top_route_7.rst``, ``top_trial_10.rst``, ``top_route_10.rst``,
 ``feed_route_7.rst``, ``top_trial_15.rst``, ``feed_route_8.rst``, ``top_route_13.rst``,
-``top_route_14.rst``, ``top_route_15.rst`` and ``top_route_16.rst``.
+``top_route_14.rst``, ``top_route_15.rst``, ``top_route_16.rst`` and
+``bench_mutants.rst``.
 
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)

@@ -1,0 +1,100 @@
+===============================================================================
+Mutant survivors of the release runs
+===============================================================================
+
+The mutant checks of ``feed_release_1`` and ``top_release_1`` left four
+survivors over all modules at each level, three in the partition's control
+logic and two in the top's. Each was read against the RTL and the interface
+specification, and every run of the bench was repeated with the mutant on
+while the top's outputs were compared cycle by cycle with the unmutated
+design. Two break a stated behaviour that no run reached, and the bench now
+catches both.
+
+Partition control mutant 97 inverts the parser's registered block start, so
+a word that finds no space no longer stops the rest of its message. A message
+whose first words meet a full buffer, and whose last words fit once the heads
+ahead of it have left, is then queued with words missing. The malformed run
+now frees space on each line of every feed while a 1,450-byte message
+arrives. The RTL drops that copy, which costs one ``OVERFLOW`` inside the
+reference model's margin, and delivers the copy from the other line. The
+mutant delivers the damaged copy:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 23821 test malformed: feed 0: unit 0 seq 0x1234000308:
+   payload byte 80 is 0x18, expected 0xbc
+
+Top mutant 29 drops line A from ``heads_known`` in feed 2. A unit that waits
+on a head of line A alone, before a search pass has read that head, then
+loses its gap timer whenever a load of E leaves the head without a verdict
+for a cycle. The gaps run now sends a unit's lost message early in a pass of
+a 251-entry queue and loads E of the other unit meanwhile (``loads_wait``).
+On the RTL the gap comes 388 cycles after the timer expiry against a bound of
+540. The mutant's run gives 645 cycles in feed 2:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 40613 test gaps: feed 2 unit 0: record after the gap at
+   cycle 39505, 645 cycles after the timer expiry, expected 38860 to 39400
+
+The remaining survivors change nothing that the interface specification
+fixes at the pins. Each is listed below with the reason.
+
+==================  =============================================================
+Mutant              Reason
+==================  =============================================================
+partition 1         Line A's buffer is busy only while the parser or egress is,
+                    and the gate's registered enable adds a cycle.
+partition 7         The root gate stays open, except for one edge after a
+                    one-cycle wake when nothing is busy. That beat is then
+                    handled a cycle late, within the latency bound.
+partition 10        The partition runs on the falling edge, so its outputs
+                    reach the top a cycle early (latency 11 instead of 12). The
+                    specification bounds these delays without fixing them.
+partition 19        The moved free count is used only in the cycle that
+                    pushes a descriptor, and no word of the next message is
+                    checked then, since a block takes at least two beats.
+partition 101       Line A's buffer reads as busy, so the gate never closes.
+partition 108       The unit register always equals the declared unit when a
+                    gap is applied, because that unit stays the lowest
+                    eligible one, or is disarmed, in the cycle between.
+top 1               Feed 0's event is loaded on the same edge as before and
+                    seen as accepted a cycle later. In the closest case run,
+                    all four feeds expiring twice at once, feed 0 offered its
+                    next event 13 cycles after the last and its register was
+                    free after 8.
+top 16              Feed 2's root gate never closes.
+top 25              A stale egress rank lowers line B's space limit for one
+                    cycle, three edges after reset, before any word can be
+                    checked.
+top 90              Feed 2's gate can miss one edge while a packet's last beat
+                    is in the parser, and the record leaves a cycle late.
+top 111             A length field in a packet's last beat makes it malformed
+                    with either test, and the next packet overwrites the
+                    state that differs.
+==================  =============================================================
+
+The figures before and after are listed below, with the bench's total run
+time over its twelve runs.
+
+====================================  ============  ============
+Figure                                Before        After
+====================================  ============  ============
+partition, all modules                26 of 30      26 of 30
+partition, control logic              17 of 20      18 of 20
+top, all modules                      26 of 30      27 of 30
+top, control logic                    18 of 20      18 of 20
+bench run time, twelve runs           10.8 s        11.7 s
+====================================  ============  ============
+
+The two counterexamples of the protocol models that were not yet shown to
+be repeated were checked the same way, on a copy of the RTL with one rule
+changed. The stalls run fails when the free pointer stops at the oldest
+unread command of the line in emission order (``free_order``), and the
+blocking run fails when written descriptors are not compared with E[u]
+(``behind_pass``). Both runs pass on the RTL.
+
+The runs were ``signoff run --only lock,design,bench,coverage,mutants -j 3``
+on each level (``so_feed_mut`` and ``so_top_mut``). The lock check was not
+applicable in a checkout without the shared folder, and ``make test`` was not
+run, since its chains take more threads than the machine had free.

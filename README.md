@@ -31,7 +31,7 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | resolution with both queues full | at least 0.999 | 1.00 | bench `test=drain`, same |
 | latency, last line word to first host word | 22 cycles | 12 cycles | bench `test=workload`, same |
 | line and branch coverage | at least 90% | 99.9% and 99.3% (partition), 99.1% and 98.4% (top) | `feed_signoff_7`, `top_signoff_11` |
-| mutants caught | 26 of 30 | 26 of 30 (86.7%) at each level | `feed_signoff_7`, `top_signoff_11` |
+| mutants caught | 26 of 30 | 26 of 30 (partition) and 27 of 30 (top); 18 of 20 in control logic at each level | `so_feed_mut`, `so_top_mut`, f310d4c |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable; with the release bars, 29 pass | `feed_signoff_10`, e7b3c8c, `feed_signoff_11` on the same database, c6fb525, and `feed_release_1` (`--release`), a45d58e |
 | partition setup and hold, routed (sign-off) | WNS at least 0 | +17.6 ps (setup, SS), +0.59 ps (hold, FF) | `feed_signoff_10`, e7b3c8c |
 | partition die | at most 25,900 um2 | 25,627 um2 (160.06 x 160.11 um) | `feed_signoff_10` |
@@ -201,14 +201,13 @@ remains open or close to its limit:
   view alone.
 - The interface specification says that a load of E stalls resolution two
   cycles, and the RTL takes three. The testbench allows three.
-- Four mutants survive at each level; at the top, the gap log's handshake
-  in feed 0 (an event is accepted a cycle later and never lost), feed 2's
-  root gate held open (power only), a reset write address in feed 0's
-  egress (rewritten on the first edge after reset) and feed 2's
-  `heads_known` ignoring line A (moves a gap by a few cycles, inside the
-  bench's allowance).
+- Four mutants survive over all modules at the partition and three at the
+  top, and two in each level's control logic (`so_feed_mut`, `so_top_mut`).
+  None changes what the interface specification fixes at the pins. Some
+  hold a root gate open (power only) or let it miss one edge, which delays
+  a record by a cycle. One moves the partition's clock to the falling edge,
+  so its outputs reach the top a cycle early, and the specification bounds
+  those delays without fixing them. The others are equivalent at the pins
+  (record `bench_mutants`).
 - A true gap at full load in a single-unit feed costs the messages that
   arrive once the queues are full (design plan, 'True gaps at full load').
-- Two counterexamples of the protocol models (the free pointer in emission
-  order, and a matching descriptor written behind a finished search pass)
-  are not yet repeated by the testbench.
