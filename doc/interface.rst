@@ -170,10 +170,12 @@ The message blocks that were complete before the fault are delivered, and
 the rest of the packet is discarded. The packet is counted once in
 ``MALFORMED``.
 
-A message is written to its line's buffer and queue when its last byte
-arrives. A message that finds too few free buffer words or no free queue
-entry is discarded and counted in ``OVERFLOW``. Later messages of the same
-packet are still written if they fit.
+A message's words are written to its line's buffer as they arrive, and the
+message enters the queue when its last byte arrives. A message is discarded
+and counted in ``OVERFLOW`` when one of its words finds no free buffer word
+on arrival, even if space frees before its last byte, or when it finds no
+free queue entry. Later messages of the same packet are still written if
+they fit.
 
 3.3 Limits
 -------------------------------------------------------------------------------
@@ -353,7 +355,8 @@ a second one in the spine, and the feed's staging FIFO. The merge forms one
 host beat from every lane whose FIFO has a word. ``host_tvalid`` is high when
 at least one lane carries a word, ``host_tkeep`` bits 16k+15:16k are all ones
 for lane k when it carries a word and zero otherwise, and the data of an
-empty lane is zero. While ``host_tvalid`` is high and ``host_tready`` is low,
+empty lane is zero. While ``host_tvalid`` is low, ``host_tdata`` is not
+defined. While ``host_tvalid`` is high and ``host_tready`` is low,
 the beat is held unchanged, and a word that becomes ready meanwhile waits for
 a later beat.
 
@@ -393,7 +396,9 @@ Word    Bits      Field
 ======  ========  ============================================================
 
 Entry i is at byte address 0x0800 + 8i. ``GAP_WRITE_INDEX`` counts entries
-written and ``GAP_READ_INDEX`` is advanced by the host, both modulo 256. The
+written and ``GAP_READ_INDEX`` is advanced by the host, both modulo 256. An
+entry that has not been written since power-up reads as an undefined value,
+because the log's SRAM is not cleared by reset. The
 log is full when they differ by 128. An event that meets a full log is
 discarded and counted in ``GAP_OVERFLOW_COUNT``, and ``IRQ_STATUS`` bit 1 is
 set. The log accepts one event every two cycles. Requests of several feeds
