@@ -95,6 +95,13 @@ blocking run fails when written descriptors are not compared with E[u]
 (``behind_pass``). Both runs pass on the RTL.
 
 The runs were ``signoff run --only lock,design,bench,coverage,mutants -j 3``
-on each level (``so_feed_mut`` and ``so_top_mut``). The lock check was not
-applicable in a checkout without the shared folder, and ``make test`` was not
-run, since its chains take more threads than the machine had free.
+on each level (``so_feed_mut`` and ``so_top_mut``). The lock check gave
+"not applicable" in the checkout that these runs used, and CI runs it.
+``make test`` was not run with them, since its chains take more threads
+than the machine had free beside a layout run.
+
+The ``loads_wait`` step depends on the phase of the search pass at which the
+lost message arrives. Its ``wait 117`` puts the arrival about 15 cycles into
+a pass of the long queue, a value read from this run's history, so a change
+of the queues' timing can move the arrival out of the window that the
+mutant needs, and the step would then pass without testing it.
