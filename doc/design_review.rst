@@ -49,7 +49,8 @@ is a run of the top-level testbench.
        had no wake.
      - S
      - Two line stations with ``wake`` from the first, register accesses
-       raise ``wake`` two cycles ahead, 14-cycle latency for every feed.
+       raise ``wake`` two cycles ahead, 12-cycle latency for every feed
+       (design plan, 'Latency').
      - ``test=registers`` and ``test=workload`` (lone packets after idle periods); run record ``bench_wake``
    * - 4
      - A header of a 64-bit sequence, a 64-bit timestamp, unit and length

@@ -218,27 +218,40 @@ Below half load the SRAM adds up to 256 words of tolerance.
 
 The latency from the last line word of an in-order message at the pins to
 the first word of its record on the host stream is at most 22 cycles without
-contention. The first word is the header, which needs no buffer read. Every
-feed has the same stages, which are listed below.
+contention. It is counted from the edge at which the first line station takes
+the last beat (cycle 0) to the edge that puts the record's header on
+``host_tdata`` with ``host_tvalid``. The message passes one register per
+cycle, and every feed has the same registers, which are listed below with the
+cycle in which each holds the message (L is ``a`` or ``b``).
 
-===================================================  ======
-Stage                                                Cycles
-===================================================  ======
-top line stations, at the west pins and at the       2
-partition
-partition input register                             1
-parser (length, realignment, word and descriptor)    3
-descriptor queue bypass into the head register       1
-arbiter compare and select                           1
-egress header and partition output register          2
-relay station beside the partition                   1
-relay station in the spine                           1
-staging FIFO bypass                                  1
-host merge output register                           1
-total                                                14
-===================================================  ======
+=======================================  ===============================  =====
+Stage                                    Register                         Cycle
+=======================================  ===============================  =====
+line station beside the west pins        ``line_station`` ``first_L_*``   0
+line station beside the partition        ``line_station`` ``feed_L_*``    1
+partition input register                 ``line_parser`` ``in_*``         2
+parser block tracking and message tail   ``line_parser`` ``s1_*``         3
+parser realignment and descriptor        ``line_parser`` ``push_desc``    4
+descriptor queue bypass into head stage  ``desc_queue`` ``stage_desc``    5
+arbiter compare, then select and emit    ``seq_arbiter`` ``verdict_*``    6
+egress command queue                     ``egress_packer`` ``cmd_*``      7
+partition output register (header)       ``egress_packer`` ``egr_tdata``  8
+relay station beside the partition       ``link_station`` ``out_data``    9
+relay station in the spine               ``link_station`` ``out_data``    10
+staging FIFO bypass                      ``stage_fifo`` ``head_data``     11
+host merge output register               ``host_merge`` ``entry_data``    12
+latency                                                                   12
+=======================================  ===============================  =====
 
-The budget leaves 8 cycles for later pipeline stations.
+The partition input register is the parser's first stage. The parser writes
+the last payload word to the buffer in the same cycle as it pushes the
+descriptor, and the push passes the queue's SRAM straight into the head
+stage. The arbiter compares the new head in the cycle after it lands and
+emits it from that verdict in the same cycle. The header is built from the
+command queue entry, so no buffer read is on the path, and the payload
+follows it. The workload run of the testbench measures the same 12 cycles.
+
+The budget leaves 10 cycles for later pipeline stations.
 
 
 6. Clocks
