@@ -210,9 +210,9 @@ remains open or close to its limit:
   so its outputs reach the top a cycle early, and the specification bounds
   those delays without fixing them. The others are equivalent at the pins
   (record `bench_mutants`).
-- The testbench checks latency against the 22-cycle limit only. It
-  measures 12 cycles, while the stage table of the design plan ('Latency')
-  adds up to 14, and the table has not been reconciled with the RTL.
+- The testbench checks latency against the 22-cycle limit only, so a
+  register added on the path would pass unnoticed. It measures 12 cycles,
+  as the stage table of the design plan ('Latency') gives.
 - A message whose early words find no buffer space is discarded even when
   space frees before its last byte. The interface specification now says
   so, and the testbench accepts either outcome within its reference
