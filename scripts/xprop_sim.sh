@@ -72,6 +72,20 @@ if [ "$level" != rtl ]; then
     fail "no module arb_top in ${netlists[0]}"
   design+=("${netlists[@]}")
 fi
+
+# Icarus 13 cannot elaborate host_merge's variable index into a packed array
+# of lanes ahead of a part select, so that module goes in as Yosys
+# elaborates it, with its processes written as always blocks.
+command -v yosys >/dev/null || fail "yosys not found"
+for index in "${!design[@]}"; do
+  if [ "${design[$index]}" = rtl/top/host_merge.sv ]; then
+    yosys -q -l "$out/host_merge.log" -p "read_slang rtl/top/host_merge.sv; hierarchy -top host_merge; proc;
+      opt_clean; write_verilog -noattr $out/host_merge.v" >/dev/null 2>&1 ||
+      fail "host_merge not elaborated by Yosys, log in $out/host_merge.log"
+    design[$index]=$out/host_merge.v
+  fi
+done
+
 cell_models "$out/models" icarus "${design[@]}" || fail "cell models not prepared"
 
 # ==============================================================================
