@@ -5,14 +5,18 @@ Cataract-ARB release notes
 Release 1.0
 ===============================================================================
 
-Status: not made. Both levels are signed off, but the release also asks
-for a rebuild of both levels and of every figure of the README from an
-empty build folder by ``make signoff``, with its duration, and that
-rebuild has not been run.
+Status: not made. Both levels are signed off. The rebuild from an empty
+build folder by ``make signoff`` (``release_build_1``, commit 5bee046)
+produced both levels bit for bit equal to the signed-off databases, in
+1 h 50 min for the partition's layout and 2 h 03 min for the top's, and
+its sign-off runs and own checks repeated the README's figures. The run
+did not pass as a whole, because its four-state RTL simulation stopped at
+the Icarus build (fixed at 2f54dae), and the sign-off runs with the
+release bars have not been repeated at the release commit.
 
 The figures of the README are those of the layouts built at commit
 d47878d (``top_route_16`` on the partition of ``feed_route_8``), judged at
-checkout 91eb11d.
+checkout 91eb11d, and rebuilt equal by ``release_build_1``.
 
 Signed off
 -------------------------------------------------------------------------------
@@ -39,8 +43,9 @@ set of both levels (``make handoff``) was made and read back
 Open
 -------------------------------------------------------------------------------
 
-* The rebuild of both levels from an empty build folder by ``make
-  signoff``, and its duration, which the release asks for.
+* A full pass of ``make signoff`` with ``SIGNOFF_FLAGS="--release
+  --record"`` at the release commit, on the rebuilt databases, with the
+  fixed four-state simulation.
 * Margins close to their limits: top hold +3.7 ps at FF
   (``top_signoff_12``), partition hold +0.59 ps at FF at the line inputs
   (``feed_signoff_10``), clock spread 92.1 ps against 100 ps at SS

@@ -47,12 +47,73 @@ total                               1 h 50 min    2 h 03 min
 
 The partition's sign-off run went beside the top's layout (``signoff run
 signoff/arb_feed.toml -j 4``, 53 minutes) and gave SIGNOFF PASS with 28
-checks passing. Its lock check was not applicable in this run, because the
-clone stood where the locked limits could not be read; CI compares them.
-Of its 110 figures, 109 equal those of ``feed_signoff_10`` and the one that
+checks passing. Its lock check was not applicable, because the locked
+limits could not be read from the clone's place when the run started. Of
+its 110 figures, 109 equal those of ``feed_signoff_10``, and the one that
 differs is the RTL simulation's run time.
 
 .. code-block:: text
 
    SIGNOFF PASS arb_feed: 28 passed; not applicable: lock, frozen, antenna,
    rebuilt, levels, faults
+
+Once the top was built, its sign-off run (``-j 6``, 58 minutes), the
+hand-off set with its read-back (9 minutes), the scan checks (11 minutes)
+and idle power went side by side. The top gave SIGNOFF PASS with 30 checks
+passing, the lock among them. Of its 118 figures, 117 equal those of
+``top_signoff_12``, and again only the RTL simulation's run time differs.
+
+.. code-block:: text
+
+   SIGNOFF PASS arb_top: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
+``make handoff handoff-check`` passed every read-back of both levels. The
+scan flush passed on every chain of the partition (8 chains, 8,749 flops)
+and of the top (9 chains, 41,518 flops), and the broken chain failed as it
+must. The four-state simulation of the RTL then stopped at its build:
+
+.. code-block:: text
+
+   rtl/top/host_merge.sv:114: error: A reference to a net or variable
+   (`read_entry') is not allowed in a constant expression.
+   xprop: FAIL, iverilog exited with 40
+
+Icarus 13 cannot elaborate the host merge's select of a lane from its
+packed entry array by a per-half-lane read pointer, which came in with the
+pointer copies of 0f1072f, and the four-state run had not been repeated
+since. The RTL stays as it is. The script now gives Icarus that one module
+as Yosys elaborates it (2f54dae), and on it ``make xprop-rtl`` passes with
+20 control outputs known in 165 samples while ``make xprop-broken`` still
+fails. ``make xprop-netlist`` on the rebuilt netlists, run by hand after
+the failure, passed with the same 20 outputs known.
+
+The own checks other than idle power were run by hand into a folder of
+their own while idle power ran (``make metrics`` with
+``METRICS_BUILD=build/metrics_early``, then ``make metrics-ir
+metrics-utilization`` once the top's report stood). Every figure equals the
+README's, which came from ``metrics17``.
+
+==================================  ==========================================
+Check                               Result on the rebuilt databases
+==================================  ==========================================
+flat setup, SS, func and shift      +17.6 ps and +825.0 ps
+flat hold, SS and FF, both modes    +4.9 ps and +3.7 ps
+clock insertion, SS                 568.7 ps (clk), 577.4 ps (axil_clk)
+clock spread, SS and FF             clk 92.1 and 68.0 ps, axil_clk 95.9 and
+                                    54.8 ps
+clock-gated flops                   99.95% (partition), 93.16% (top)
+SLVT share                          7.90% (partition), 0.00% (top)
+IR drop, both levels                2.118% + 0.420% = 2.538%
+partition utilization               54.01% at the start, 61.27% as built
+latency                             12 cycles
+==================================  ==========================================
+
+3. Not done in this run
+===============================================================================
+
+``make signoff`` did not pass as a whole, since its scan checks failed at
+the four-state build. The fixed script has not yet run inside ``make
+signoff``, and the sign-off runs of both levels with the release bars
+(``--release``) have not been made at the release commit. Idle power is
+given in section 4 if the run reached it.

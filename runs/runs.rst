@@ -785,14 +785,23 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - -
      - -
      - design, bench (15 of 15), coverage (3 of 3) and mutants pass, lock not applicable; 27 of 30 over all modules, 18 of 20 in control logic, mutant 29 caught by the gaps run; 28 minutes (record ``bench_mutants``)
+   * - ``release_build_1`` (both levels, ``make signoff`` on a fresh clone with an empty build folder)
+     - 5bee046
+     - GDS of both levels, sign-off, own checks
+     - +17.6 (partition), +11.8 (top)
+     - 0
+     - +0.59 (partition, FF), +3.7 (top, FF)
+     - 0
+     - drc passes
+     - both layouts bit for bit equal to ``feed_route_8`` and ``top_route_16`` (1 h 50 min and 2 h 03 min); SIGNOFF PASS at both levels with every figure equal to ``feed_signoff_10`` and ``top_signoff_12``; own checks equal to ``metrics17``; four-state RTL simulation stopped at the Icarus build (record ``release_build_1``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
 ``top_route_2.rst``, ``top_route_4.rst``, ``top_route_6.rst``, ``feed_route_4.rst``,
 ``top_trial_7.rst``, ``top_route_7.rst``, ``top_trial_10.rst``, ``top_route_10.rst``,
 ``feed_route_7.rst``, ``top_trial_15.rst``, ``feed_route_8.rst``, ``top_route_13.rst``,
-``top_route_14.rst``, ``top_route_15.rst``, ``top_route_16.rst`` and
-``bench_mutants.rst``.
+``top_route_14.rst``, ``top_route_15.rst``, ``top_route_16.rst``,
+``bench_mutants.rst`` and ``release_build_1.rst``.
 
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)

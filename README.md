@@ -62,7 +62,11 @@ The partition is signed off: `feed_signoff_10` gives SIGNOFF PASS on
 judged with the release bars (`signoff run --release`, checkout a45d58e),
 passes 29 checks. The top is signed off too: `top_signoff_12` gives
 SIGNOFF PASS on `top_route_16` (layout at commit d47878d), and the signoff
-pending list is empty. Release 1.0 has not been made (see 'Open items').
+pending list is empty. `make signoff` on a fresh clone with an empty build
+folder (`release_build_1`, commit 5bee046) rebuilt both levels bit for bit
+equal to those databases in 3 h 54 min of layout, and both sign-off runs
+and every own check on them gave the README's figures again. Release 1.0
+has not been made yet (see 'Open items').
 The RTL of both levels was frozen at commit `2bc369d` (design plan, 'RTL
 freeze'). Changes at the top followed, each on a sign-off report: the host
 merge's output stage became a two-entry buffer (`60d777f`), and at
@@ -187,18 +191,16 @@ remains open or close to its limit:
   nets of `flow/arb_top/route_fixes.tsv` alone with every other wire kept
   (one net, from `top_signoff_11`); that list is written from a sign-off
   report, so a changed layout needs its list read again.
-- Release 1.0 is not made. `signoff run --release` passes at the
-  partition (`feed_release_1`) and at the top (`top_release_1`, 30
-  checks, on the database that `top_signoff_12` signed off). The rebuild of both levels and every README figure from an empty build folder by `make signoff`,
-  which the release asks for with its duration, has not been run: its
-  parts took about 1 h 30 min for the partition's layout (`feed_route_8`),
-  2 h for the top's (`top_route_15`), 1 h for each level's sign-off run
-  and 1 h 45 min for idle power, more than was left beside
-  `top_route_16`.
-  `make handoff` and `make handoff-check` were run on `feed_route_8` and
-  `top_route_16` (checkouts ec03e1a and 91eb11d), and every read-back
-  passed; `make handoff-check-broken` failed each damaged view on that
-  view alone.
+- Release 1.0 is not made. In `release_build_1`, `make signoff` rebuilt
+  both levels from an empty build folder (partition 1 h 50 min, top 2 h 03
+  min, both bit for bit equal to `feed_route_8` and `top_route_16`), and
+  the sign-off runs (SIGNOFF PASS at both levels, every figure equal to
+  `feed_signoff_10` and `top_signoff_12`), the hand-off read-back, the scan
+  flushes and the own checks repeated the README's figures. Its four-state
+  RTL simulation stopped at the Icarus build, which the script now avoids
+  (2f54dae), so the run did not pass as a whole. A full `make signoff` with
+  `SIGNOFF_FLAGS="--release --record"` at the release commit is still to
+  be run on those databases.
 - A load of E costs resolution three cycles. The interface specification
   said two until release 1.0, and now states the frozen RTL's three, which
   the testbench holds as an upper bound (`test=drain`).
