@@ -115,5 +115,21 @@ latency                             12 cycles
 ``make signoff`` did not pass as a whole, since its scan checks failed at
 the four-state build. The fixed script has not yet run inside ``make
 signoff``, and the sign-off runs of both levels with the release bars
-(``--release``) have not been made at the release commit. Idle power is
-given in section 4 if the run reached it.
+(``--release``) have not been made at the release commit.
+
+4. Idle power
+===============================================================================
+
+Idle power ran beside the top's sign-off run, with its window taken from a
+run of the top's testbench alone (``signoff run --only design,bench``,
+idle window 3,446 to 23,446 ns), and took 1 h 17 min with that run. It gave the figures
+of ``idle_power_6`` again.
+
+==================================  ============  ============
+Figure                              SS            TT
+==================================  ============  ============
+standard cells, full load           94.200 mW     101.500 mW
+standard cells, idle                11.520 mW     4.840 mW
+idle ratio                          12.23%        4.77%
+driver pins annotated               98.55%        98.55%
+==================================  ============  ============

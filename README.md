@@ -64,8 +64,9 @@ passes 29 checks. The top is signed off too: `top_signoff_12` gives
 SIGNOFF PASS on `top_route_16` (layout at commit d47878d), and the signoff
 pending list is empty. `make signoff` on a fresh clone with an empty build
 folder (`release_build_1`, commit 5bee046) rebuilt both levels bit for bit
-equal to those databases in 3 h 54 min of layout, and both sign-off runs
-and every own check on them gave the README's figures again. Release 1.0
+equal to those databases in 3 h 54 min of layout, and both sign-off runs,
+idle power and every other own check on them gave the README's figures
+again. Release 1.0
 has not been made yet (see 'Open items').
 The RTL of both levels was frozen at commit `2bc369d` (design plan, 'RTL
 freeze'). Changes at the top followed, each on a sign-off report: the host
