@@ -8,7 +8,8 @@ Release 1.0
 Status: not made. Both levels are signed off. The rebuild from an empty
 build folder by ``make signoff`` (``release_build_1``, commit 5bee046)
 produced both levels bit for bit equal to the signed-off databases, in
-1 h 50 min for the partition's layout and 2 h 03 min for the top's, and
+1 h 50 min for the partition's layout and 2 h 03 min for the top's (5 h
+25 min in all, with the sign-off runs and own checks), and
 its sign-off runs and own checks repeated the README's figures. The run
 did not pass as a whole, because its four-state RTL simulation stopped at
 the Icarus build (fixed at 2f54dae), and the sign-off runs with the

@@ -109,6 +109,15 @@ partition utilization               54.01% at the start, 61.27% as built
 latency                             12 cycles
 ==================================  ==========================================
 
+The run ended at 21:01:04 UTC, 5 h 24 min 44 s after its start, with
+every own check at status 0 and the scan checks as its one failed step:
+
+.. code-block:: text
+
+   metrics: worst status 0, rows for signoff/pending in build/metrics/pending.txt
+   failed: scan_checks
+   real    324m43.640s
+
 3. Not done in this run
 ===============================================================================
 

@@ -793,7 +793,7 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - +0.59 (partition, FF), +3.7 (top, FF)
      - 0
      - drc passes
-     - both layouts bit for bit equal to ``feed_route_8`` and ``top_route_16`` (1 h 50 min and 2 h 03 min); SIGNOFF PASS at both levels with every figure equal to ``feed_signoff_10`` and ``top_signoff_12``; own checks equal to ``metrics17`` and ``idle_power_6`` (12.23% at SS); four-state RTL simulation stopped at the Icarus build (record ``release_build_1``)
+     - both layouts bit for bit equal to ``feed_route_8`` and ``top_route_16`` (1 h 50 min and 2 h 03 min); SIGNOFF PASS at both levels with every figure equal to ``feed_signoff_10`` and ``top_signoff_12``; own checks equal to ``metrics17`` and ``idle_power_6`` (12.23% at SS); four-state RTL simulation stopped at the Icarus build; 5 h 25 min in all (record ``release_build_1``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,

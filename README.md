@@ -64,7 +64,7 @@ passes 29 checks. The top is signed off too: `top_signoff_12` gives
 SIGNOFF PASS on `top_route_16` (layout at commit d47878d), and the signoff
 pending list is empty. `make signoff` on a fresh clone with an empty build
 folder (`release_build_1`, commit 5bee046) rebuilt both levels bit for bit
-equal to those databases in 3 h 54 min of layout, and both sign-off runs,
+equal to those databases in 3 h 54 min of layout (5 h 25 min in all), and both sign-off runs,
 idle power and every other own check on them gave the README's figures
 again. Release 1.0
 has not been made yet (see 'Open items').
