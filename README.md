@@ -137,7 +137,7 @@ input by `make metrics-selftest` and the `-broken` targets.
 | Command | Purpose |
 |---|---|
 | `make test` | the CI checks: lock, design, testbench, coverage and mutants of both levels, the partition flow through global placement, early sign-off of both levels, and the floorplan check (the test command) |
-| `make signoff` | both levels to GDS, the whole `signoff run` of each (`SIGNOFF_FLAGS="--release --record"` adds the release bars and the record), the hand-off set with its read-back, the project's own checks (`make metrics`) and the scan and four-state simulations (`make scan-checks`), outside CI; independent steps run side by side, with logs in `build/logs/signoff_all` |
+| `make signoff` | both levels to GDS, the whole `signoff run` of each (`SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with `runs/signoff.csv`; `signoff` writes that record only in a run of its own, `SIGNOFF_FLAGS=--record`), the hand-off set with its read-back, the project's own checks (`make metrics`) and the scan and four-state simulations (`make scan-checks`), outside CI; independent steps run side by side, with logs in `build/logs/signoff_all` |
 | `make feed-views` | the partition to GDS and its timing views |
 | `make top-gds` | the top to GDS, with the partition built first |
 | `make handoff` | the hand-off set of both levels in `build/handoff`, with `make handoff-check` to read it back |
