@@ -13,9 +13,11 @@ clocking and budgets are derived in the Cataract-ARB design plan.
 
 Both levels are signed off: the partition by ``feed_signoff_10`` on
 ``feed_route_8``, the top by ``top_signoff_12`` on ``top_route_16``.
-Release 1.0 has not been made (see 'Known limitations'). Figures below are
-those of the last recorded runs and name the run that gave them, as listed
-in Cataract-ARB runs.
+Release 1.0 is made: both levels pass the sign-off with the release bars
+in ``release_build_2`` (Cataract-ARB release notes, 'Release 1.0').
+Figures below are those of the last recorded runs and name the run that
+gave them, as listed in Cataract-ARB runs; ``release_build_2`` measured
+them again on the same databases.
 Every SRAM has a typical timing view only, so timing figures that rest on it
 are estimates.
 
@@ -525,10 +527,11 @@ chip level the following remain:
 ===============================================================================
 
 Both levels are signed off and ``signoff/pending`` is empty. Release 1.0
-has not been made: the partition passes ``signoff run --release``
-(``feed_release_1``) and so does the top (``top_release_1``), and the rebuild of both levels from an empty build folder
-by ``make signoff`` has not been run. What remains below the limits or
-outside the sign-off is listed here.
+is made: ``make signoff`` rebuilt both levels from an empty build folder
+bit for bit equal to the signed-off databases (``release_build_1``), and
+with the release bars both levels give SIGNOFF PASS on them
+(``release_build_2``). What remains below the limits or outside the
+sign-off is listed here.
 
 =================================  ============================================  ==================
 Item                               Figure                                        Run

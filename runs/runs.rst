@@ -794,6 +794,15 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - 0
      - drc passes
      - both layouts bit for bit equal to ``feed_route_8`` and ``top_route_16`` (1 h 50 min and 2 h 03 min); SIGNOFF PASS at both levels with every figure equal to ``feed_signoff_10`` and ``top_signoff_12``; own checks equal to ``metrics17`` and ``idle_power_6`` (12.23% at SS); four-state RTL simulation stopped at the Icarus build; 5 h 25 min in all (record ``release_build_1``)
+   * - ``release_build_2`` (both levels, ``make signoff SIGNOFF_FLAGS=--release`` on the databases of ``release_build_1``)
+     - 9c3c2f2
+     - sign-off with the release bars, hand-off, scan, own checks
+     - +17.6 (partition), +11.8 (top)
+     - 0
+     - +0.59 (partition, FF), +3.7 (top, FF)
+     - 0
+     - drc passes
+     - SIGNOFF PASS with the release bars at both levels (29 and 30 checks, lock, levels and record among them); every figure equal to ``feed_signoff_10`` and ``top_signoff_12`` but for the testbench's run length and mutant shares; own checks equal to ``metrics17`` and ``idle_power_6``; 1 h 55 min in all; a first start failed the top's levels and record, since the top's run began before the partition's ended (record ``release_build_2``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
@@ -801,7 +810,7 @@ Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``top_trial_7.rst``, ``top_route_7.rst``, ``top_trial_10.rst``, ``top_route_10.rst``,
 ``feed_route_7.rst``, ``top_trial_15.rst``, ``feed_route_8.rst``, ``top_route_13.rst``,
 ``top_route_14.rst``, ``top_route_15.rst``, ``top_route_16.rst``,
-``bench_mutants.rst`` and ``release_build_1.rst``.
+``bench_mutants.rst``, ``release_build_1.rst`` and ``release_build_2.rst``.
 
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)

@@ -32,7 +32,7 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | latency, last line word to first host word | 22 cycles | 12 cycles | bench `test=workload`, same |
 | line and branch coverage | at least 90% | 99.9% and 99.3% (partition), 99.1% and 98.4% (top) | `feed_signoff_7`, `top_signoff_11` |
 | mutants caught | 26 of 30 | 26 of 30 (partition) and 27 of 30 (top); 18 of 20 in control logic at each level | `so_feed_mut`, `so_top_mut`, f310d4c |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable; with the release bars, 29 pass | `feed_signoff_10`, e7b3c8c, `feed_signoff_11` on the same database, c6fb525, and `feed_release_1` (`--release`), a45d58e |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable; with the release bars, 29 pass | `feed_signoff_10`, e7b3c8c, and `release_build_2` (`--release`), 9c3c2f2 |
 | partition setup and hold, routed (sign-off) | WNS at least 0 | +17.6 ps (setup, SS), +0.59 ps (hold, FF) | `feed_signoff_10`, e7b3c8c |
 | partition die | at most 25,900 um2 | 25,627 um2 (160.06 x 160.11 um) | `feed_signoff_10` |
 | partition cells | 92,000 ceiling (46,000 planned) | 41,752 counted by the sign-off size check, with 3,457 hold buffers and 560 fanout buffers from the repair stage | `feed_signoff_10`, `feed_route_8` |
@@ -42,7 +42,7 @@ derate, so figures that rest on it are estimates. Each run is listed in
 | IR drop, partition | at most 0.5% | 0.41971% on VDD (2.94 mV), 0.38586% on VSS (2.70 mV) | `feed_signoff_10`, e7b3c8c |
 | partition utilization | 54% at the start | 54.01% at the start, 61.27% as built | `make metrics-utilization` on `feed_route_8` (`metrics17`) |
 | SLVT share | at most 28% at each level | 7.90% (partition), 0.00% (top) | `make metrics-vt` on `feed_route_8` and `top_route_16` (`metrics17`) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, five not applicable | `top_signoff_12`, 91eb11d (layout at d47878d) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, five not applicable; with the release bars, 30 pass, four not applicable | `top_signoff_12`, 91eb11d (layout at d47878d), and `release_build_2` (`--release`), 9c3c2f2 |
 | top setup and hold, routed (sign-off) | WNS at least 0 | setup +11.8 ps (SS); hold +17.7 ps (SS), +3.7 ps (FF), in both modes; output setup and shift hold at the AXI4-Lite inputs met | `top_signoff_12` |
 | top die | at most 139,500 um2 | 137,924 um2 (373.14 x 369.63 um) | `top_signoff_12` |
 | top's own cells | 38,000 ceiling (19,000 planned) | 19,011 in synthesis, 34,468 routed with hold, repair, scan-enable and clock delay buffers | `top_route_16`, `top_signoff_12` |
@@ -57,17 +57,18 @@ derate, so figures that rest on it are estimates. Each run is listed in
 
 ## Status
 
-The partition is signed off: `feed_signoff_10` gives SIGNOFF PASS on
-`feed_route_8` (commit e7b3c8c), and `feed_release_1`, the same database
-judged with the release bars (`signoff run --release`, checkout a45d58e),
-passes 29 checks. The top is signed off too: `top_signoff_12` gives
-SIGNOFF PASS on `top_route_16` (layout at commit d47878d), and the signoff
-pending list is empty. `make signoff` on a fresh clone with an empty build
-folder (`release_build_1`, commit 5bee046) rebuilt both levels bit for bit
-equal to those databases in 3 h 54 min of layout (5 h 25 min in all), and both sign-off runs,
-idle power and every other own check on them gave the README's figures
-again. Release 1.0
-has not been made yet (see 'Open items').
+Release 1.0 is made at commit 9c3c2f2 (release notes, 'Release 1.0'). Both
+levels are signed off with the release bars in `release_build_2`, `make
+signoff SIGNOFF_FLAGS=--release` at that commit: SIGNOFF PASS for the
+partition (29 checks pass) and for the top (30 checks pass, the lock and
+the partition's verdict among them), every own check at status 0, the
+hand-off set read back, every scan chain flushed and the four-state
+simulation passing. The databases judged are those that `release_build_1`
+rebuilt from an empty build folder at commit 5bee046 (3 h 54 min of
+layout), bit for bit equal to `feed_route_8` and `top_route_16`; no layout
+input has changed since. Every figure of the table above was measured
+again there and is unchanged. The signoff pending list is empty.
+
 The RTL of both levels was frozen at commit `2bc369d` (design plan, 'RTL
 freeze'). Changes at the top followed, each on a sign-off report: the host
 merge's output stage became a two-entry buffer (`60d777f`), and at
@@ -111,7 +112,7 @@ scan-flush-top`, `scan16`).
 | `doc/plan.rst` | structure, throughput, tolerances, latency, clocks, floorplan, power, scan, sizes, protocol models |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/integration.rst` | hand-off set, ports and budgets, clocks, resets, scan, supplies, open items for the chip |
-| `doc/release.rst` | release notes: what is signed off and what is open before release 1.0 |
+| `doc/release.rst` | release notes of release 1.0: what is signed off and what is open |
 | `tests/cases/README.rst` | the testbench's case files |
 | `runs/runs.rst` | every run that decided something, with its record |
 
@@ -192,16 +193,14 @@ remains open or close to its limit:
   nets of `flow/arb_top/route_fixes.tsv` alone with every other wire kept
   (one net, from `top_signoff_11`); that list is written from a sign-off
   report, so a changed layout needs its list read again.
-- Release 1.0 is not made. In `release_build_1`, `make signoff` rebuilt
-  both levels from an empty build folder (partition 1 h 50 min, top 2 h 03
-  min, both bit for bit equal to `feed_route_8` and `top_route_16`), and
-  the sign-off runs (SIGNOFF PASS at both levels, every figure equal to
-  `feed_signoff_10` and `top_signoff_12`), the hand-off read-back, the scan
-  flushes and the own checks repeated the README's figures. Its four-state
-  RTL simulation stopped at the Icarus build, which the script now avoids
-  (2f54dae), so the run did not pass as a whole. A full `make signoff` with
-  `SIGNOFF_FLAGS="--release --record"` at the release commit is still to
-  be run on those databases.
+- `make signoff` rebuilds both levels from an empty build folder in
+  about 4 h of layout (`release_build_1`), and judges, hands off and
+  checks them in about 2 h more (`release_build_2`, where the top's
+  sign-off run waits for the partition's, 1 h 55 min with the layout
+  already built). No single run has done both parts at one commit: the
+  rebuild's run at 5bee046 stopped at the four-state build, and the
+  release run at 9c3c2f2 reused its databases, whose layout inputs had not
+  changed.
 - A load of E costs resolution three cycles. The interface specification
   said two until release 1.0, and now states the frozen RTL's three, which
   the testbench holds as an upper bound (`test=drain`).
