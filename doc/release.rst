@@ -61,8 +61,9 @@ and ``signoff/pending`` is empty. Below the limits or outside the sign-off:
 * Mutants survive within the bars: 26 of 30 caught over all modules at
   the partition and 27 of 30 at the top, 18 of 20 in control logic at each
   level (``so_feed_mut``, ``so_top_mut``).
-* The testbench checks latency against the limit only, and does not pin
-  down the overflow rule of the interface specification.
+* The testbench checks latency against the limit only (sign-off's record
+  check holds the measured 12 cycles), and does not pin down the overflow
+  rule of the interface specification.
 * No single run has both rebuilt the layouts from an empty build folder
   and passed every later step: ``release_build_1`` did the first at
   5bee046 and stopped at the four-state build, and ``release_build_2``

@@ -151,7 +151,47 @@ step passing:
    every step ran; verdicts are in build/signoff/*/report.json and build/metrics
    real    114m31.909s
 
-6. Not done in this run
+6. Flat timing excerpts
+===============================================================================
+
+Flat timing (``make metrics-flat-timing``) links the top's final netlist
+with the partition's, reads the top's SPEF
+(``build/arb_top/final/arb_top.spef``) and the partition's
+(``build/arb_feed/final/arb_feed.spef``) once for each copy with
+``read_spef -path u_feed0`` to ``u_feed3``, and times each mode at SS and
+FF with the kit's libraries and the top's SDC of that mode. No driver with
+loads lacks parasitics in any session. The worst paths and the counts of
+failing endpoints, from the logs of this run:
+
+.. code-block:: text
+
+   worst setup path func_SS: u_feed1/g_queue[1].u_queue.head1_unit_onehot[1]_reg/QN -> u_feed1/u_arbiter.verdict_behind[0][1]_reg/D
+   PASS  flat setup func SS: WNS 17.6 ps, TNS 0.0 ps, 0 endpoints (limit 0)
+   worst hold path func_FF: g_egress[3].u_spine_station.out_data[27]_reg/QN -> g_egress[3].u_stage_fifo.u_memory.u_macro/wd_in[27]
+   PASS  flat hold func FF: WNS 3.7 ps, TNS 0.0 ps, 0 endpoints (limit 0)
+   worst setup path shift_SS: axil_rst_n -> u_clock_reset.u_axil_sync.stage1_reg/D
+   PASS  flat setup shift SS: WNS 825.0 ps, TNS 0.0 ps, 0 endpoints (limit 0)
+   worst hold path shift_FF: g_egress[3].u_spine_station.out_data[27]_reg/QN -> g_egress[3].u_stage_fifo.u_memory.u_macro/wd_in[27]
+   PASS  flat hold shift FF: WNS 3.7 ps, TNS 0.0 ps, 0 endpoints (limit 0)
+
+The setup path at SS runs inside one partition copy, from a queue's head
+register to the arbiter's verdict, and its four copies lie within 0.01 ps
+of each other (17.56 to 17.57 ps). The hold path at FF is the one that
+sign-off reports at the top: a spine station's output register into the
+staging FIFO's SRAM, whose typical-only view carries a 50 ps hold time.
+The next hold endpoints at FF are the partition station's skid registers
+of egress 3 (+4.4 to +5.1 ps), fed from the partition's outputs.
+
+Each flat timing log holds 5,788 warnings that name ``NULL`` (2,894 pairs
+of "object 'NULL' not found" and "net 'NULL' not found"). A separate
+session on the same netlists and parasitics showed where they come from:
+2,894 of the drivers that the annotation report lists have no net, the
+clock tree's dummy loads among them (``clkload0/Y``), and the check's
+search for loads on their net warns. Those drivers are counted as
+unloaded, which is what they are, so the figures stand; the warnings are
+not silenced.
+
+7. Not done in this run
 ===============================================================================
 
 The layout was not rebuilt in this run: ``release_build_1`` rebuilt it

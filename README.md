@@ -213,8 +213,11 @@ remains open or close to its limit:
   those delays without fixing them. The others are equivalent at the pins
   (record `bench_mutants`).
 - The testbench checks latency against the 22-cycle limit only, so a
-  register added on the path would pass unnoticed. It measures 12 cycles,
-  as the stage table of the design plan ('Latency') gives.
+  register added on the path passes the bench. It measures 12 cycles, as
+  the stage table of the design plan ('Latency') gives, and sign-off's
+  record check holds that figure to 12 within 0.24 cycles at both levels
+  (`release_build_2`), so such a register fails the record check of a
+  whole sign-off run rather than the bench.
 - A message whose early words find no buffer space is discarded even when
   space frees before its last byte. The interface specification now says
   so, and the testbench accepts either outcome within its reference
