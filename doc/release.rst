@@ -5,7 +5,7 @@ Cataract-ARB release notes
 Release 1.0
 ===============================================================================
 
-Release 1.0 is commit 9c3c2f2. Its figures are those of the README: the
+Release 1.0 is commit 9c3c2f2, tagged ``release-1.0``. Its figures are those of the README: the
 layouts were built at commit d47878d (``top_route_16`` on the partition of
 ``feed_route_8``), rebuilt bit for bit equal from an empty build folder by
 ``make signoff`` at 5bee046 (``release_build_1``, 3 h 54 min of layout),
