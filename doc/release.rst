@@ -5,14 +5,15 @@ Cataract-ARB release notes
 Release 1.0
 ===============================================================================
 
-Release 1.0 is commit 9c3c2f2, tagged ``release-1.0``. Its figures are those of the README: the
-layouts were built at commit d47878d (``top_route_16`` on the partition of
-``feed_route_8``), rebuilt bit for bit equal from an empty build folder by
-``make signoff`` at 5bee046 (``release_build_1``, 3 h 54 min of layout),
-and judged with the release bars at 9c3c2f2 by ``make signoff
-SIGNOFF_FLAGS=--release`` (``release_build_2``), which repeated every
-figure of the README. No layout input changed between 5bee046 and
-9c3c2f2. Later commits hold records and documents only.
+Release 1.0 is commit 9c3c2f2, tagged ``release-1.0``. Its figures are
+those of the README: the layouts were built at commit d47878d
+(``top_route_16`` on the partition of ``feed_route_8``), rebuilt bit for
+bit equal from an empty build folder by ``make signoff`` at 5bee046
+(``release_build_1``, 3 h 54 min of layout), and judged with the release
+bars at 9c3c2f2 by ``make signoff SIGNOFF_FLAGS=--release``
+(``release_build_2``), which repeated every figure of the README. No layout
+input changed between 5bee046 and 9c3c2f2. Later commits hold records and
+documents only.
 
 Signed off
 -------------------------------------------------------------------------------
