@@ -218,9 +218,5 @@ remains open or close to its limit:
   record check holds that figure to 12 within 0.24 cycles at both levels
   (`release_build_2`), so such a register fails the record check of a
   whole sign-off run rather than the bench.
-- A message whose early words find no buffer space is discarded even when
-  space frees before its last byte. The interface specification now says
-  so, and the testbench accepts either outcome within its reference
-  model's 24-word margin, so it does not pin the rule down.
 - A true gap at full load in a single-unit feed costs the messages that
   arrive once the queues are full (design plan, 'True gaps at full load').
