@@ -12,8 +12,9 @@ bit equal from an empty build folder by ``make signoff`` at 5bee046
 (``release_build_1``, 3 h 54 min of layout), and judged with the release
 bars at 9c3c2f2 by ``make signoff SIGNOFF_FLAGS=--release``
 (``release_build_2``), which repeated every figure of the README. No layout
-input changed between 5bee046 and 9c3c2f2. Later commits hold records and
-documents only.
+input changed between 5bee046 and 9c3c2f2. Later commits hold records,
+documents and one testbench step, which pins down the overflow rule
+(``so_top_overflow``).
 
 Signed off
 -------------------------------------------------------------------------------
@@ -63,8 +64,9 @@ and ``signoff/pending`` is empty. Below the limits or outside the sign-off:
   the partition and 27 of 30 at the top, 18 of 20 in control logic at each
   level (``so_feed_mut``, ``so_top_mut``).
 * The testbench checks latency against the limit only (sign-off's record
-  check holds the measured 12 cycles), and does not pin down the overflow
-  rule of the interface specification.
+  check holds the measured 12 cycles). At release 1.0 it did not pin down
+  the overflow rule of the interface specification; a step added after the
+  release does (``so_top_overflow``).
 * No single run has both rebuilt the layouts from an empty build folder
   and passed every later step: ``release_build_1`` did the first at
   5bee046 and stopped at the four-state build, and ``release_build_2``

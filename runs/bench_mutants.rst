@@ -105,3 +105,53 @@ lost message arrives. Its ``wait 117`` puts the arrival about 15 cycles into
 a pass of the long queue, a value read from this run's history, so a change
 of the queues' timing can move the arrival out of the window that the
 mutant needs, and the step would then pass without testing it.
+
+
+Overflow rule
+===============================================================================
+
+After release 1.0 the malformed run gained a step that holds the overflow
+rule of the interface specification ('Acceptance') exactly, where the
+reference model's 24-word margin had accepted either outcome. On each feed
+the host is stalled and four 1,450-byte messages of one line hold egress,
+so the other line's words stay taken. Five 1,450-byte messages and a
+912-byte one fill its 512 words, and a 14-byte message must then raise
+that line's ``OVERFLOW`` by exactly 1. The host is released 300 cycles
+before a further 1,450-byte message starts, and that message must raise
+``OVERFLOW`` by exactly 1 again, since its first words find the buffer
+full. The other line then carries the lost messages, and the scoreboard
+passes.
+
+The release time was set from trial runs on the RTL. A one-word message
+sent 340 cycles after the release was still lost and one at 360 cycles
+fitted, because the staging FIFOs drain their stored words before egress
+reads the buffer again. The long message's first word therefore meets a
+full buffer, space frees about 60 cycles into it, and its last byte comes
+about 184 cycles in. The step does not itself show that space freed
+before that last byte, so a change of the staging FIFO or egress depths
+can make it pass without telling the two rules apart. With the four final
+``rise`` steps set to expect 0, the run fails as it must:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 28102 test malformed: feed 0 line A overflow after space freed rose from 47 to 48, expected a rise of 0
+
+A reference model that frees the held space at the release, and so judges
+the message at its last byte, still passes the scoreboard within its
+counter ranges, so the ``rise`` steps are what fix the rule.
+
+==================================  ===============  ===============
+Run (f5d3445)                       Verdict          Time
+==================================  ===============  ===============
+``so_top_overflow`` (bench)         15 of 15 pass    165 s
+``so_feed_overflow`` (bench)        15 of 15 pass    174 s
+``so_top_overflow_mut`` (mutants)   27 of 30, 18 of  1,084 s
+                                    20 in control
+==================================  ===============  ===============
+
+The runs were ``signoff run --only design,bench`` at each level and
+``--only design,bench,mutants`` at the top, with 4 threads. The survivors
+are those listed above (1, 16, 25, 90 and 111). The malformed run grew
+from 27,472 to 32,324 cycles, and every recorded bench figure is unchanged
+(``bench_cycles`` 27,692, 0.9836 messages a cycle, 12-cycle latency).
+Coverage and the gate-level simulations were not run with this change.

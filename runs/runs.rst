@@ -785,6 +785,15 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - -
      - -
      - design, bench (15 of 15), coverage (3 of 3) and mutants pass, lock not applicable; 27 of 30 over all modules, 18 of 20 in control logic, mutant 29 caught by the gaps run; 28 minutes (record ``bench_mutants``)
+   * - ``so_top_overflow``, ``so_feed_overflow``, ``so_top_overflow_mut`` (both levels, ``signoff run --only design,bench`` and, at the top, ``mutants``)
+     - f5d3445
+     - function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the malformed run's overflow step passes at both levels (bench 15 of 15), and fails when it expects no rise; mutants 27 of 30 and 18 of 20 as before; coverage not run (record ``bench_mutants``)
    * - ``release_build_1`` (both levels, ``make signoff`` on a fresh clone with an empty build folder)
      - 5bee046
      - GDS of both levels, sign-off, own checks

@@ -218,5 +218,12 @@ remains open or close to its limit:
   record check holds that figure to 12 within 0.24 cycles at both levels
   (`release_build_2`), so such a register fails the record check of a
   whole sign-off run rather than the bench.
+- The malformed run's overflow step (added after release 1.0) holds the
+  rule that a message whose first words find a full buffer is lost even
+  when space frees before its last byte. Its release time comes from trial
+  runs (space frees about 60 cycles into the 184-cycle message), and the
+  step does not check that by itself, so a change of the staging FIFO or
+  egress depths can leave it unable to tell the rules apart (record
+  `bench_mutants`, 'Overflow rule').
 - A true gap at full load in a single-unit feed costs the messages that
   arrive once the queues are full (design plan, 'True gaps at full load').
