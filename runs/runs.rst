@@ -829,9 +829,11 @@ from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.
 databases of ``feed_route_8`` and ``top_route_16``.
 
 The continuous-integration checks were last rehearsed on a clean clone
-at cdebd70, the records of ``release_build_2``, with an empty home folder
-(``bash .ci/run``): all seven steps passed in 22 minutes, the top's
-function checks (1,324 s) the longest, on an otherwise idle machine.
+at 62de227, with the malformed run's overflow step, and an empty home
+folder (``bash .ci/run``): all seven steps passed in 20 minutes, the top's
+function checks (1,212 s) the longest, on an otherwise idle machine. A
+rehearsal at cdebd70, the records of ``release_build_2``, passed all seven
+in 22 minutes.
 Earlier, a rehearsal at
 91eb11d with an empty home folder (``bash .ci/run``): all seven steps
 passed in 29 minutes, the top's function checks (1,765 s) the longest,
