@@ -154,4 +154,4 @@ The runs were ``signoff run --only design,bench`` at each level and
 are those listed above (1, 16, 25, 90 and 111). The malformed run grew
 from 27,472 to 32,324 cycles, and every recorded bench figure is unchanged
 (``bench_cycles`` 27,692, 0.9836 messages a cycle, 12-cycle latency).
-Coverage and the gate-level simulations were not run with this change.
+Coverage and the gate-level simulations were not run with these three runs; the CI rehearsal at 62de227 ran coverage and mutants at both levels and passed.
