@@ -352,7 +352,9 @@ Reset               Effect
                     ``axil_clk_out`` stop. Line input is discarded and
                     ``host_tvalid`` is low.
 ``axil_rst_n``      resets the AXI4-Lite slave alone, stretched to at
-                    least 8 ``clk`` cycles. The core goes on arbitrating.
+                    least 8 ``clk`` cycles. ``axil_rst_n`` must stay low
+                    for at least three ``axil_clk_out`` cycles (six
+                    ``clk`` cycles). The core goes on arbitrating.
 ==================  =====================================================
 
 The chip must keep to the following order:
@@ -363,8 +365,10 @@ The chip must keep to the following order:
    pending-access flags are cleared by ``axil_rst_n`` alone.
 #. Either reset may be released first. An AXI4-Lite access may start in the
    first ``axil_clk_out`` cycle after a reset ends.
-#. The AXI4-Lite master must be reset by the chip while ``rst_n`` is low,
-   since its clock ``axil_clk_out`` stops during a core reset.
+#. A core reset alone does not reset the AXI4-Lite master. The master keeps
+   its state while ``axil_clk_out`` is stopped and receives the answer to a
+   cut access after the reset. A chip that resets its master asserts
+   ``axil_rst_n`` with it.
 
 After an ``axil_rst_n`` alone, ``axil_awready`` and ``axil_arready`` stay
 low until the register bus has no access in flight.

@@ -158,17 +158,20 @@ is accepted (a heartbeat).
 
 The session is compared with the session registers of the enabled units.
 The unit of every message of the packet is the index of the matching
-register. A packet whose session matches no enabled unit is discarded and
-counted in ``UNKNOWN_SESSION``. When several enabled units hold the same
-session, the lowest index is used.
+register. A packet whose session bytes match no enabled unit is discarded
+and counted in ``UNKNOWN_SESSION`` alone, whatever follows. A packet that
+ends before its 10 session bytes is malformed. When several enabled units
+hold the same session, the lowest index is used.
 
 A packet is malformed when it is shorter than 20 bytes, longer than 1,472
 bytes (the UDP payload of a 1,500-byte Ethernet frame), has a block length
 below 14 (a block under 16 bytes), has a block that runs past the packet's
 end, holds more or fewer blocks than its count, or breaks the ``tkeep`` rule.
 The message blocks that were complete before the fault are delivered, and
-the rest of the packet is discarded. The packet is counted once in
-``MALFORMED``.
+the rest of the packet is discarded. A packet longer than 1,472 bytes faults
+at its 1,473rd byte. A beat that breaks the ``tkeep`` rule faults at its
+first byte, so a block that ends in it is not delivered. The packet is
+counted once in ``MALFORMED``.
 
 A message's words are written to its line's buffer as they arrive, and the
 message enters the queue when its last byte arrives. A message is discarded
@@ -307,7 +310,8 @@ is accepted. A pass in which a matching entry was seen but could not be
 taken (a hit was already pending on that line) declares no gap for that
 unit. The effective timeout is the larger of ``GAP_TIMEOUT`` and 1,024
 cycles, which exceeds a full search pass of both queues (at most 2 x 256
-cycles with writes taking the queue's port first).
+cycles with writes taking the queue's port first). A new ``GAP_TIMEOUT``
+applies at once, to running timers too.
 
 A load of E[u] from the registers stalls resolution in that cycle and the
 next, and the heads' verdicts are formed again in the cycle after, so a load
@@ -353,12 +357,12 @@ During a core reset the line stations hold their valids low.
 Each feed's record words pass a two-entry relay station beside its partition,
 a second one in the spine, and the feed's staging FIFO. The merge forms one
 host beat from every lane whose FIFO has a word. ``host_tvalid`` is high when
-at least one lane carries a word, ``host_tkeep`` bits 16k+15:16k are all ones
-for lane k when it carries a word and zero otherwise, and the data of an
-empty lane is zero. While ``host_tvalid`` is low, ``host_tdata`` is not
-defined. While ``host_tvalid`` is high and ``host_tready`` is low,
-the beat is held unchanged, and a word that becomes ready meanwhile waits for
-a later beat.
+at least one lane carries a word. While it is high, ``host_tkeep`` bits
+16k+15:16k are all ones for lane k when it carries a word and zero otherwise,
+and the data of an empty lane is zero. While ``host_tvalid`` is low,
+``host_tdata`` and ``host_tkeep`` are not defined. While ``host_tvalid`` is
+high and ``host_tready`` is low, the beat is held unchanged, and a word that
+becomes ready meanwhile waits for a later beat.
 
 7.3 Staging FIFO
 -------------------------------------------------------------------------------
@@ -402,7 +406,8 @@ because the log's SRAM is not cleared by reset. The
 log is full when they differ by 128. An event that meets a full log is
 discarded and counted in ``GAP_OVERFLOW_COUNT``, and ``IRQ_STATUS`` bit 1 is
 set. The log accepts one event every two cycles. Requests of several feeds
-are served round robin, starting after the feed served last.
+are served round robin, starting after the feed served last. After reset,
+feed 0 is served first.
 
 
 8. Registers
@@ -411,8 +416,9 @@ are served round robin, starting after the feed served last.
 8.1 Access rules
 -------------------------------------------------------------------------------
 
-The register space is 64 KB. Every register is 32 bits and word aligned. A
-write must have all four strobes set. The access rules are listed below.
+The register space is 64 KB. Every register is 32 bits and word aligned.
+Address bits 1:0 are ignored. A write must have all four strobes set. The
+access rules are listed below.
 
 =============================================  ================================
 Access                                         Response
@@ -423,8 +429,9 @@ write with a strobe low                        SLVERR, no effect
 access to an unmapped address                  SLVERR, read data 0
 =============================================  ================================
 
-The slave serves one access at a time. When a write (address and data both
-valid) and a read are both offered in one cycle, the read is taken first.
+The slave serves one access at a time. When a read and a write (address and
+data both valid) are both valid at the edge at which the idle slave chooses
+its next access, the read is taken first.
 The write address and data are accepted together, in the same cycle.
 
 8.2 Top registers
@@ -492,9 +499,10 @@ in ``PACKETS`` when it has no format fault. Bits that a register does not
 define read as zero.
 
 A write to ``EXPECTED_LO`` is held in a staging register, and a write to
-``EXPECTED_HI`` loads E[u] with both halves at once. Software sets E[u] while
-the unit is disabled and then enables it. Registers of units at or above
-NUM_UNITS are unmapped.
+``EXPECTED_HI`` loads E[u] with both halves at once. Each unit has its own
+staging register, which is not readable. ``EXPECTED_LO`` reads E[u] bits
+31:0. Software sets E[u] while the unit is disabled and then enables it.
+Registers of units at or above NUM_UNITS are unmapped.
 
 8.4 Outcomes of meeting requests
 -------------------------------------------------------------------------------
@@ -511,6 +519,9 @@ a buffer write and an egress read on one bank    the read, the write waits in
                                                  a holding register
 a queue write and a search or refill read        the write first
 a counter read in the cycle it counts            the value before the increment
+a packet and a ``UNIT_ENABLE`` or session write  its session matched against
+                                                 the old or the new value
+                                                 (free)
 ``EXPECTED_HI`` write and an emit of that unit   the write wins, resolution
                                                  stalls three cycles
 gap events of several feeds                      round robin
@@ -520,7 +531,9 @@ a gap event at a full log                        discarded, counted, IRQ bit 1
 a staging FIFO with words and new input          input refused until empty
 ``IRQ_STATUS`` bit 1 set and cleared in one      set wins
 cycle
-an AXI4-Lite read and write in one cycle         the read first
+an AXI4-Lite read and write                      the read first when both are
+                                                 valid at the edge at which the
+                                                 idle slave chooses
 ===============================================  ==============================
 
 
@@ -542,12 +555,14 @@ Reset                  Behaviour
                        ready is low. Registers return to their reset values.
 ``axil_rst_n`` low     synchronized on ``clk``, stretched to at least 8 cycles
                        of ``clk`` (4 edges of ``axil_clk``), and held for 8
-                       cycles after ``axil_clk`` restarts. Only the slave is
-                       reset, and arbitration and the host stream go on. All
-                       ready and valid outputs of the slave are low while it
-                       is reset. After the reset, ``axil_awready`` and
-                       ``axil_arready`` stay low until the register bus has
-                       no access in flight.
+                       cycles after ``axil_clk`` restarts. ``axil_rst_n``
+                       must stay low for at least three ``axil_clk_out``
+                       cycles (six ``clk`` cycles). Only the slave is reset,
+                       and arbitration and the host stream go on. Registers
+                       keep their values. All ready and valid outputs of the
+                       slave are low while it is reset. After the reset,
+                       ``axil_awready`` and ``axil_arready`` stay low until
+                       the register bus has no access in flight.
 =====================  ========================================================
 
 An access that the slave had accepted and not yet answered when a core reset
