@@ -166,6 +166,9 @@ module arb_feed #(
   logic [62:0]   push_desc [2];
   logic          push_ready [2];
   logic          parser_busy [2];
+  logic          lost_valid [2];
+  logic [2:0]    lost_unit [2];
+  logic [39:0]   lost_seq [2];
   logic          buffer_busy [2];
   logic          read_valid [2];
   logic [8:0]    read_addr [2];
@@ -212,6 +215,9 @@ module arb_feed #(
       .count_malformed  (count_malformed[line]),
       .count_unknown    (count_unknown[line]),
       .count_overflow   (count_overflow[line]),
+      .lost_valid       (lost_valid[line]),
+      .lost_unit        (lost_unit[line]),
+      .lost_seq         (lost_seq[line]),
       .busy             (parser_busy[line])
     );
 
@@ -337,6 +343,12 @@ module arb_feed #(
     .queue_b_push_valid        (push_valid[1]),
     .queue_b_push_ready        (push_ready[1]),
     .queue_b_push_desc         (push_desc[1]),
+    .line_a_lost_valid         (lost_valid[0]),
+    .line_a_lost_unit          (lost_unit[0]),
+    .line_a_lost_seq           (lost_seq[0]),
+    .line_b_lost_valid         (lost_valid[1]),
+    .line_b_lost_unit          (lost_unit[1]),
+    .line_b_lost_seq           (lost_seq[1]),
     .emit_valid                (emit_valid),
     .emit_ready                (emit_ready),
     .emit_line                 (emit_line),

@@ -110,7 +110,7 @@ module feed_regs #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unit_enable <= '0;
-      gap_timeout <= 24'd4096;
+      gap_timeout <= 24'd1024;
     end else begin
       if (write_global && (addr_q[5:0] == 6'h00))
         unit_enable <= wdata_q[NUM_UNITS-1:0];

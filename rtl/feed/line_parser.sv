@@ -42,6 +42,11 @@ module line_parser #(
   output logic                    count_unknown,
   output logic                    count_overflow,
 
+  // Message lost for space
+  output logic                    lost_valid,
+  output logic [2:0]              lost_unit,
+  output logic [39:0]             lost_seq,
+
   output logic                    busy
 );
 
@@ -497,6 +502,7 @@ module line_parser #(
       push_valid       <= 1'b0;
       count_message    <= 1'b0;
       count_overflow   <= 1'b0;
+      lost_valid       <= 1'b0;
     end else begin
       if (s1_block_start)
         block_fail <= 1'b0;
@@ -509,6 +515,17 @@ module line_parser #(
       push_valid       <= final_ok;
       count_message    <= commit;
       count_overflow   <= (push_valid && !push_ready) || (s1_tail_final && !final_ok);
+      lost_valid       <= (push_valid && !push_ready) || (s1_tail_final && !final_ok);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid && !push_ready) begin
+      lost_unit <= push_desc[22:20];
+      lost_seq  <= push_desc[62:23];
+    end else if (s1_tail_final && !final_ok) begin
+      lost_unit <= s1_unit;
+      lost_seq  <= s1_seq;
     end
   end
 
@@ -529,6 +546,6 @@ module line_parser #(
   end
 
   assign write_pointer = write_ptr;
-  assign busy          = in_valid || s1_valid || write_even_valid || write_odd_valid || push_valid;
+  assign busy          = in_valid || s1_valid || write_even_valid || write_odd_valid || push_valid || lost_valid;
 
 endmodule

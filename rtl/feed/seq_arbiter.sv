@@ -63,6 +63,14 @@ module seq_arbiter #(
   input  logic                   queue_b_push_ready,
   input  logic [62:0]            queue_b_push_desc,
 
+  // Messages lost for space
+  input  logic                   line_a_lost_valid,
+  input  logic [2:0]             line_a_lost_unit,
+  input  logic [39:0]            line_a_lost_seq,
+  input  logic                   line_b_lost_valid,
+  input  logic [2:0]             line_b_lost_unit,
+  input  logic [39:0]            line_b_lost_seq,
+
   // Emit to egress
   output logic                   emit_valid,
   input  logic                   emit_ready,
@@ -235,6 +243,8 @@ module seq_arbiter #(
   logic                 refresh;
   logic [NUM_UNITS-1:0] declare_onehot;
   logic [2:0]           declare_index;
+  logic                 declare_jump;
+  logic [39:0]          jump_pick;
 
   for (genvar unit = 0; unit < 8; unit++) begin : g_pack
     if (unit < NUM_UNITS) begin : g_used
@@ -312,7 +322,7 @@ module seq_arbiter #(
   // The move is read out in the first stall cycle and added in the second.
   always_ff @(posedge clk) begin
     if (declare_valid) begin
-      gap_distance <= pick_narrow({{(8-NUM_UNITS){1'b0}}, declare_onehot}, record_distance);
+      gap_distance <= declare_jump ? jump_pick : pick_narrow({{(8-NUM_UNITS){1'b0}}, declare_onehot}, record_distance);
       gap_base     <= pick_wide({{(8-NUM_UNITS){1'b0}}, declare_onehot}, expected_all);
     end
   end
@@ -784,6 +794,123 @@ module seq_arbiter #(
   end
 
   // ---------------------------------------------------------------------------
+  // Runs lost for space
+  // ---------------------------------------------------------------------------
+
+  // Each line keeps, per unit, its latest run of consecutive sequences lost
+  // for space. Lines deliver a unit's sequences in order, so an E inside the
+  // runs of both lines can no longer arrive, and E moves past the shorter
+  // run without waiting for the timer. The membership test and the distance
+  // take two registered stages, and each stage is kept only while E of the
+  // unit does not change.
+  logic                 lost_in_valid [LINES];
+  logic [2:0]           lost_in_unit [LINES];
+  logic [39:0]          lost_in_seq [LINES];
+  logic [NUM_UNITS-1:0] run_clear;
+  logic [NUM_UNITS-1:0] lost_both;
+  logic [7:0][39:0]     jump_distance_all;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_in_valid[0] <= 1'b0;
+      lost_in_valid[1] <= 1'b0;
+    end else begin
+      lost_in_valid[0] <= line_a_lost_valid;
+      lost_in_valid[1] <= line_b_lost_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lost_in_unit[0] <= line_a_lost_unit;
+    lost_in_seq[0]  <= line_a_lost_seq;
+    lost_in_unit[1] <= line_b_lost_unit;
+    lost_in_seq[1]  <= line_b_lost_seq;
+  end
+
+  for (genvar unit = 0; unit < 8; unit++) begin : g_jump_pack
+    if (unit >= NUM_UNITS) begin : g_unused
+      assign jump_distance_all[unit] = '0;
+    end
+  end
+
+  for (genvar unit = 0; unit < NUM_UNITS; unit++) begin : g_lost
+    logic         run_valid [LINES];
+    logic [39:0]  run_first [LINES];
+    logic [39:0]  run_next [LINES];
+    logic         in_run [LINES];
+    logic [39:0]  distance [LINES];
+    logic         inside_both;
+    logic         stage_fresh;
+    logic [39:0]  stage_distance [LINES];
+    logic [39:0]  jump_distance;
+
+    assign run_clear[unit] = (expected_load && (expected_load_unit == 3'(unit))) || !unit_enable[unit];
+
+    for (genvar line = 0; line < LINES; line++) begin : g_run
+      logic         lost_here;
+      logic         extend;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [39:0]  from_first;
+      logic [39:0]  from_next;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign lost_here = lost_in_valid[line] && (lost_in_unit[line] == 3'(unit));
+      assign extend    = run_valid[line] && (lost_in_seq[line] == run_next[line]);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          run_valid[line] <= 1'b0;
+        else if (run_clear[unit])
+          run_valid[line] <= 1'b0;
+        else if (lost_here)
+          run_valid[line] <= 1'b1;
+      end
+
+      always_ff @(posedge clk) begin
+        if (lost_here && !extend)
+          run_first[line] <= lost_in_seq[line];
+        if (lost_here)
+          run_next[line] <= lost_in_seq[line] + 40'd1;
+      end
+
+      // first <= E < next, with the signs of the 40-bit differences
+      assign from_first     = expected_seq[unit][39:0] - run_first[line];
+      assign from_next      = expected_seq[unit][39:0] - run_next[line];
+      assign in_run[line]   = run_valid[line] && !from_first[39] && from_next[39];
+      assign distance[line] = run_next[line] - expected_seq[unit][39:0];
+    end
+
+    assign inside_both = in_run[0] && in_run[1];
+
+    // Stage 1: membership and both distances
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        stage_fresh <= 1'b0;
+      else
+        stage_fresh <= inside_both && !change[unit] && !run_clear[unit];
+    end
+
+    always_ff @(posedge clk) begin
+      stage_distance[0] <= distance[0];
+      stage_distance[1] <= distance[1];
+    end
+
+    // Stage 2: the shorter distance
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        lost_both[unit] <= 1'b0;
+      else
+        lost_both[unit] <= stage_fresh && !change[unit] && !run_clear[unit];
+    end
+
+    always_ff @(posedge clk) begin
+      jump_distance <= below(stage_distance[1], stage_distance[0]) ? stage_distance[1] : stage_distance[0];
+    end
+
+    assign jump_distance_all[unit] = jump_distance;
+  end
+
+  // ---------------------------------------------------------------------------
   // Waiting units and gap timers
   // ---------------------------------------------------------------------------
 
@@ -906,6 +1033,18 @@ module seq_arbiter #(
   assign lowest        = eligible & (~eligible + 1'b1);
   assign declare_start = pass_end && (|eligible) && !gap_valid && !declare_valid && !declare_second;
 
+  // A unit whose E lies in lost runs of both lines is declared without a
+  // pass, after any pass declaration of the same cycle.
+  logic [NUM_UNITS-1:0] jump_eligible;
+  logic [NUM_UNITS-1:0] jump_lowest;
+  logic                 jump_start;
+  logic [NUM_UNITS-1:0] jump_seen;
+  logic                 jump_ok;
+
+  assign jump_eligible = lost_both & waiting & unit_enable;
+  assign jump_lowest   = jump_eligible & (~jump_eligible + 1'b1);
+  assign jump_start    = !declare_start && (|jump_eligible) && !gap_valid && !declare_valid && !declare_second;
+
   // Descriptors written in the last three cycles before the move are not in
   // the distance read for it. The move is dropped when one of them belongs to
   // the declared unit and may lie below that distance, and the next pass
@@ -920,7 +1059,11 @@ module seq_arbiter #(
   assign late_lower  = (write_candidate_valid[0] && |(write_candidate_onehot[0] & declare_all) && (write_candidate_distance[0] < gap_distance)) || (write_candidate_valid[1] && |(write_candidate_onehot[1] & declare_all) && (write_candidate_distance[1] < gap_distance));
   assign late_record = |(record_lowered & declare_onehot);
 
-  assign gap_apply = declare_second && (|(declare_onehot & armed & record_found)) && !(expected_load && (expected_load_unit == declare_index)) && !late_write && !late_lower && !late_record;
+  // A jump holds when E of the unit stayed inside both runs through the
+  // cycles in which its distance was read.
+  assign jump_ok = |(declare_onehot & lost_both & jump_seen & unit_enable);
+
+  assign gap_apply = declare_second && !(expected_load && (expected_load_unit == declare_index)) && (declare_jump ? jump_ok : ((|(declare_onehot & armed & record_found)) && !late_write && !late_lower && !late_record));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -928,7 +1071,7 @@ module seq_arbiter #(
       declare_second <= 1'b0;
       refresh        <= 1'b0;
     end else begin
-      declare_valid  <= declare_start;
+      declare_valid  <= declare_start || jump_start;
       declare_second <= declare_valid;
       refresh        <= expected_load || gap_apply;
     end
@@ -938,8 +1081,20 @@ module seq_arbiter #(
     if (declare_start) begin
       declare_onehot <= lowest;
       declare_index  <= encode({{(8-NUM_UNITS){1'b0}}, lowest});
+      declare_jump   <= 1'b0;
+    end else if (jump_start) begin
+      declare_onehot <= jump_lowest;
+      declare_index  <= encode({{(8-NUM_UNITS){1'b0}}, jump_lowest});
+      declare_jump   <= 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (declare_valid)
+      jump_seen <= lost_both;
+  end
+
+  assign jump_pick = pick_narrow({{(8-NUM_UNITS){1'b0}}, declare_onehot}, jump_distance_all);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -964,6 +1119,6 @@ module seq_arbiter #(
     end
   end
 
-  assign arbiter_busy = queue_a_occupied || queue_b_occupied || pass_run || search_wanted || declare_valid || declare_second || refresh || gap_valid || hit_valid[0] || hit_valid[1] || candidate_valid[0] || candidate_valid[1] || write_candidate_valid[0] || write_candidate_valid[1];
+  assign arbiter_busy = lost_in_valid[0] || lost_in_valid[1] || queue_a_occupied || queue_b_occupied || pass_run || search_wanted || declare_valid || declare_second || refresh || gap_valid || hit_valid[0] || hit_valid[1] || candidate_valid[0] || candidate_valid[1] || write_candidate_valid[0] || write_candidate_valid[1];
 
 endmodule

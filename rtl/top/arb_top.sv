@@ -86,20 +86,24 @@ module arb_top (
   logic [3:0] feed_rst_n;
   logic       slave_reset;
   logic       slave_flag_reset;
+  logic       slave_ready_gate;
+  logic       slave_answer_gate;
 
   clock_reset u_clock_reset (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .axil_rst_n       (axil_rst_n),
-    .scan_en          (scan_en),
-    .axil_clk         (axil_clk),
-    .axil_clk_out     (axil_clk_out),
-    .line_reset       (line_reset),
-    .stream_reset     (stream_reset),
-    .control_reset    (control_reset),
-    .feed_rst_n       (feed_rst_n),
-    .slave_reset      (slave_reset),
-    .slave_flag_reset (slave_flag_reset)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .axil_rst_n        (axil_rst_n),
+    .scan_en           (scan_en),
+    .axil_clk          (axil_clk),
+    .axil_clk_out      (axil_clk_out),
+    .line_reset        (line_reset),
+    .stream_reset      (stream_reset),
+    .control_reset     (control_reset),
+    .feed_rst_n        (feed_rst_n),
+    .slave_reset       (slave_reset),
+    .slave_flag_reset  (slave_flag_reset),
+    .slave_ready_gate  (slave_ready_gate),
+    .slave_answer_gate (slave_answer_gate)
   );
 
   // ---------------------------------------------------------------------------
@@ -575,6 +579,8 @@ module arb_top (
     .axil_clk        (axil_clk),
     .slave_reset     (slave_reset),
     .flag_reset      (slave_flag_reset),
+    .ready_gate      (slave_ready_gate),
+    .answer_gate     (slave_answer_gate),
     .axil_awaddr     (axil_awaddr[15:2]),
     .axil_awvalid    (axil_awvalid),
     .axil_awready    (axil_awready),

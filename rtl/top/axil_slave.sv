@@ -6,6 +6,8 @@ module axil_slave (
   input  logic        axil_clk,
   input  logic        slave_reset,
   input  logic        flag_reset,
+  input  logic        ready_gate,
+  input  logic        answer_gate,
 
   // AXI4-Lite
   input  logic [15:2] axil_awaddr,
@@ -49,7 +51,12 @@ module axil_slave (
   } state_t;
 
   state_t state;
+  logic   read_ready;
   logic   write_ready;
+  logic   read_answer;
+  logic   write_answer;
+  logic   interrupt;
+  logic   holding;
   logic   response_seen;
   logic   error;
   logic   read_taken;
@@ -60,8 +67,14 @@ module axil_slave (
   logic   pending_read;
   logic   pending_write;
 
-  assign axil_awready = write_ready;
-  assign axil_wready  = write_ready;
+  // Readies are low under either reset and valids under the AXI4-Lite
+  // reset, including a power-up reset that axil_clk never sampled.
+  assign axil_awready = write_ready && !ready_gate;
+  assign axil_wready  = write_ready && !ready_gate;
+  assign axil_arready = read_ready && !ready_gate;
+  assign axil_bvalid  = write_answer && !answer_gate;
+  assign axil_rvalid  = read_answer && !answer_gate;
+  assign axil_irq     = interrupt && !ready_gate;
   assign axil_bresp   = {error, 1'b0};
   assign axil_rresp   = {error, 1'b0};
 
@@ -97,38 +110,51 @@ module axil_slave (
   // Channel control
   // ---------------------------------------------------------------------------
 
+  // A response offered when a core reset alone arrives stays offered until
+  // the master takes it, because the master is not reset with the core.
+  assign holding = !flag_reset && (state == WRITE_RESPONSE || state == READ_RESPONSE);
+
   // Readies are raised one cycle after the valids are seen. Only one channel
   // is offered at a time, so a read and a write never both complete, and the
   // read is offered first.
   always_ff @(posedge axil_clk) begin
-    if (slave_reset) begin
+    if (slave_reset && !holding) begin
       state        <= IDLE;
-      axil_arready <= 1'b0;
+      read_ready   <= 1'b0;
       write_ready  <= 1'b0;
-      axil_bvalid  <= 1'b0;
-      axil_rvalid  <= 1'b0;
+      write_answer <= 1'b0;
+      read_answer  <= 1'b0;
       error        <= 1'b0;
+    end else if (slave_reset) begin
+      if (write_answered) begin
+        state        <= IDLE;
+        write_answer <= 1'b0;
+      end
+      if (read_answered) begin
+        state       <= IDLE;
+        read_answer <= 1'b0;
+      end
     end else begin
       case (state)
         IDLE: begin
           if (pending_read) begin
             state       <= READ_RESPONSE;
-            axil_rvalid <= 1'b1;
+            read_answer <= 1'b1;
             error       <= 1'b1;
           end else if (pending_write) begin
-            state       <= WRITE_RESPONSE;
-            axil_bvalid <= 1'b1;
-            error       <= 1'b1;
+            state        <= WRITE_RESPONSE;
+            write_answer <= 1'b1;
+            error        <= 1'b1;
           end else if (!hub_busy && axil_arvalid) begin
-            state        <= OFFER_READ;
-            axil_arready <= 1'b1;
+            state      <= OFFER_READ;
+            read_ready <= 1'b1;
           end else if (!hub_busy && axil_awvalid && axil_wvalid) begin
             state       <= OFFER_WRITE;
             write_ready <= 1'b1;
           end
         end
         OFFER_READ: begin
-          axil_arready <= 1'b0;
+          read_ready <= 1'b0;
           if (read_taken)
             state <= WAIT;
           else
@@ -137,9 +163,9 @@ module axil_slave (
         OFFER_WRITE: begin
           write_ready <= 1'b0;
           if (write_taken && strobe_error) begin
-            state       <= WRITE_RESPONSE;
-            axil_bvalid <= 1'b1;
-            error       <= 1'b1;
+            state        <= WRITE_RESPONSE;
+            write_answer <= 1'b1;
+            error        <= 1'b1;
           end else if (write_taken) begin
             state <= WAIT;
           end else begin
@@ -150,24 +176,24 @@ module axil_slave (
           if (response_toggle != response_seen) begin
             error <= response_error;
             if (request_write) begin
-              state       <= WRITE_RESPONSE;
-              axil_bvalid <= 1'b1;
+              state        <= WRITE_RESPONSE;
+              write_answer <= 1'b1;
             end else begin
               state       <= READ_RESPONSE;
-              axil_rvalid <= 1'b1;
+              read_answer <= 1'b1;
             end
           end
         end
         WRITE_RESPONSE: begin
           if (axil_bready) begin
-            state       <= IDLE;
-            axil_bvalid <= 1'b0;
+            state        <= IDLE;
+            write_answer <= 1'b0;
           end
         end
         READ_RESPONSE: begin
           if (axil_rready) begin
             state       <= IDLE;
-            axil_rvalid <= 1'b0;
+            read_answer <= 1'b0;
           end
         end
         default: begin
@@ -211,7 +237,7 @@ module axil_slave (
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge axil_clk) begin
-    if (slave_reset)
+    if (flag_reset)
       axil_rdata <= 32'd0;
     else if (state == IDLE && pending_read)
       axil_rdata <= 32'd0;
@@ -221,9 +247,9 @@ module axil_slave (
 
   always_ff @(posedge axil_clk) begin
     if (slave_reset)
-      axil_irq <= 1'b0;
+      interrupt <= 1'b0;
     else
-      axil_irq <= irq;
+      interrupt <= irq;
   end
 
 endmodule

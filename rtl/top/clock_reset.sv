@@ -14,7 +14,9 @@ module clock_reset (
   output logic       control_reset,
   output logic [3:0] feed_rst_n,
   output logic       slave_reset,
-  output logic       slave_flag_reset
+  output logic       slave_flag_reset,
+  output logic       slave_ready_gate,
+  output logic       slave_answer_gate
 );
 
   localparam logic [2:0] HOLD_CYCLES = 3'd7;
@@ -111,6 +113,34 @@ module clock_reset (
 
   always_ff @(posedge clk) begin
     slave_flag_reset <= flag_request || (flag_hold != 3'd0);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slave output gates
+  // ---------------------------------------------------------------------------
+
+  // The slave's readies and valids are forced low from these registers,
+  // because at power-up the divider can be cleared before axil_clk has reset
+  // the slave. They change only at clk edges where axil_clk rises, or while
+  // the divider stays cleared through the next edge, so their paths to the
+  // axil_* outputs take two clk cycles.
+  logic axil_phase;
+  logic gate_update;
+
+  always_ff @(posedge clk) begin
+    if (divider_clear && !scan_en)
+      axil_phase <= 1'b0;
+    else
+      axil_phase <= !axil_phase;
+  end
+
+  assign gate_update = (!axil_phase && !(divider_clear && !scan_en)) || (divider_clear && clear_delay[1]);
+
+  always_ff @(posedge clk) begin
+    if (gate_update) begin
+      slave_ready_gate  <= slave_request || (slave_hold != 3'd0);
+      slave_answer_gate <= flag_request || (flag_hold != 3'd0);
+    end
   end
 
 endmodule
