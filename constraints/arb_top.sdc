@@ -91,6 +91,17 @@ set_input_delay  -clock axil_clk_out -min 0    $axil_inputs
 set_output_delay -clock axil_clk_out -max 1000 $axil_outputs
 set_output_delay -clock axil_clk_out -min 0    $axil_outputs
 
+# The slave's output gates change only at clk edges at which axil_clk rises,
+# or while the divider stays cleared through the next edge, so their paths
+# to the AXI4-Lite outputs take two clk cycles. The testbench asserts this at
+# every change of the gates.
+set slave_gates [get_cells {*slave_ready_gate_reg *slave_answer_gate_reg}]
+if {[llength $slave_gates] != 2} {
+    error "arb_top.sdc: expected two slave gate registers, found [llength $slave_gates]"
+}
+set_multicycle_path 2 -setup -start -from $slave_gates -to $axil_outputs
+set_multicycle_path 1 -hold  -start -from $slave_gates -to $axil_outputs
+
 # ==============================================================================
 # Scan ports
 # ==============================================================================
