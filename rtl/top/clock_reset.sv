@@ -123,7 +123,8 @@ module clock_reset (
   // because at power-up the divider can be cleared before axil_clk has reset
   // the slave. They change only at clk edges where axil_clk rises, or while
   // the divider stays cleared through the next edge, so their paths to the
-  // axil_* outputs take two clk cycles.
+  // axil_* outputs take two clk cycles. axil_phase copies the divider's
+  // register and equals it from the divider's first clear on.
   logic axil_phase;
   logic gate_update;
 
