@@ -16,6 +16,7 @@ all: feed-place top-floorplan
 -include flow/scan.mk
 -include flow/metrics.mk
 -include flow/handoff.mk
+-include flow/formal.mk
 
 # Tests run by CI
 test:

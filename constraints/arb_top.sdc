@@ -93,8 +93,8 @@ set_output_delay -clock axil_clk_out -min 0    $axil_outputs
 
 # The slave's output gates change only at clk edges at which axil_clk rises,
 # or while the divider stays cleared through the next edge, so their paths
-# to the AXI4-Lite outputs take two clk cycles. The testbench asserts this at
-# every change of the gates.
+# to the AXI4-Lite outputs take two clk cycles. formal/slave_gates.sv proves
+# this from the divider's first clear on (make proof-gates).
 set slave_gates [get_cells {*slave_ready_gate_reg *slave_answer_gate_reg}]
 if {[llength $slave_gates] != 2} {
     error "arb_top.sdc: expected two slave gate registers, found [llength $slave_gates]"

@@ -39,8 +39,11 @@ declare -A commands=(
   [arb_feed_floorplan]="openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl"
   [arb_top_synth]="make top-synth TOP_FEED_VIEWS=none"
   [arb_top_early]="signoff run signoff/arb_top.toml --early build/arb_top/synth/arb_top.v --out $out/arb_top_early"
+  [proof_gates]="make proof-gates"
+  [proof_gates_broken]="make proof-gates-broken"
 )
-order=(arb_feed_function arb_top_function arb_feed_flow arb_feed_early arb_feed_floorplan arb_top_synth arb_top_early)
+order=(arb_feed_function arb_top_function arb_feed_flow arb_feed_early arb_feed_floorplan arb_top_synth arb_top_early
+       proof_gates proof_gates_broken)
 rm -f "$out"/*.result
 
 # Function checks of both levels beside the partition flow and the top
@@ -48,6 +51,7 @@ chain arb_feed_function &
 chain arb_top_function &
 chain arb_feed_flow arb_feed_early arb_feed_floorplan &
 chain arb_top_synth arb_top_early &
+chain proof_gates proof_gates_broken &
 wait
 
 # Summary
