@@ -797,12 +797,15 @@ module seq_arbiter #(
   // Runs lost for space
   // ---------------------------------------------------------------------------
 
-  // Each line keeps, per unit, its latest run of consecutive sequences lost
-  // for space. Lines deliver a unit's sequences in order, so an E inside the
+  // Each line keeps, per unit, a run of consecutive sequences lost for
+  // space. Lines deliver a unit's sequences in order, so an E inside the
   // runs of both lines can no longer arrive, and E moves past the shorter
-  // run without waiting for the timer. The membership test and the distance
-  // take two registered stages, and each stage is kept only while E of the
-  // unit does not change.
+  // run without waiting for the timer. A loss that does not extend the run
+  // starts a new one only once E has passed the old, because the single
+  // losses that follow a long run as the queue frees would otherwise replace
+  // it before E gets there. The membership test and the distance take two
+  // registered stages, and each stage is kept only while E of the unit does
+  // not change.
   logic                 lost_in_valid [LINES];
   logic [2:0]           lost_in_unit [LINES];
   logic [39:0]          lost_in_seq [LINES];
@@ -849,6 +852,7 @@ module seq_arbiter #(
     for (genvar line = 0; line < LINES; line++) begin : g_run
       logic         lost_here;
       logic         extend;
+      logic         passed;
       /* verilator lint_off UNUSEDSIGNAL */
       logic [39:0]  from_first;
       logic [39:0]  from_next;
@@ -856,6 +860,7 @@ module seq_arbiter #(
 
       assign lost_here = lost_in_valid[line] && (lost_in_unit[line] == 3'(unit));
       assign extend    = run_valid[line] && (lost_in_seq[line] == run_next[line]);
+      assign passed    = !run_valid[line] || !from_next[39];
 
       always_ff @(posedge clk) begin
         if (!rst_n)
@@ -867,9 +872,9 @@ module seq_arbiter #(
       end
 
       always_ff @(posedge clk) begin
-        if (lost_here && !extend)
+        if (lost_here && !extend && passed)
           run_first[line] <= lost_in_seq[line];
-        if (lost_here)
+        if (lost_here && (extend || passed))
           run_next[line] <= lost_in_seq[line] + 40'd1;
       end
 
