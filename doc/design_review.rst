@@ -6,8 +6,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the statement of work and the plan. Each row below is a
 fault shown with a failing case, the fix that the plan took, and the test or
 run that covers it. A second review of the plan added cases R1 to R5.
-Rows C1 to C14 are faults that the first full pass through layout and
-sign-off showed, each taken from a run record or a sign-off report.
+Rows C1 to C29 are faults that the passes through layout and sign-off
+showed, each taken from a run record or a sign-off report. Rows C30 to C32
+are faults of the release 1.0 RTL, each shown with the input that fails it.
 Severity is S (serious) or M (minor).
 
 1. Findings
@@ -545,3 +546,44 @@ pending list that holds its latest figure.
        database differs from the ECO's in that net alone but for three
        clock nets' taper flags; ``top_signoff_12``: routing and drc pass,
        SIGNOFF PASS
+   * - C30
+     - At power-up the divider's clear delay, which has no reset, can
+       start with ones, so the divider is cleared before ``axil_clk`` has
+       an edge. The slave's readies and valids then keep their power-up
+       values through the reset, and at the first ``axil_clk_out`` edge
+       after it the master can see a read accepted and a response that
+       it never asked for. The four-state reset simulation shows the five
+       not low in 20 reset samples and unknown, with ``axil_irq``, in the
+       6 samples after the release.
+     - S
+     - Two gate registers on ``clk`` force the readies and ``axil_irq``
+       low under either reset and the valids under the AXI4-Lite reset.
+       They change only where ``axil_clk`` rises or while the divider
+       stays cleared, which the constraints' two-cycle paths from them
+       rest on.
+     - the four-state reset simulation (``make xprop-rtl``,
+       ``make xprop-netlist``); ``make proof-gates``
+   * - C31
+     - A read answered and waiting for RREADY when a core reset alone
+       arrives is dropped and offered again about eight cycles after the
+       clock restarts, as SLVERR with data 0. A write's BVALID is dropped
+       likewise, although the write took effect.
+     - S
+     - A response that is being offered is kept under a core reset alone
+       until its handshake, and the read data is cleared only by the
+       AXI4-Lite reset.
+     - ``test=resets`` (``held_read``, ``held_write``)
+   * - C32
+     - One message missing on both lines at 18% of the line rate, with
+       the 4,096-cycle reset timeout, lost about 2,900 of 8,000 messages
+       of each line and logged 17 gap events. The wait outlasted the
+       queues, and the messages lost for space on both lines became a
+       new true gap once E reached them, whose wait filled the queues
+       again, so the loss went on while the load lasted.
+     - S
+     - ``GAP_TIMEOUT`` resets to 1,024. Each line records its run of
+       sequences lost for space, and a unit whose E lies in the runs of
+       both lines skips them at once with a gap event.
+     - ``test=gaps`` (``true_gaps``: no loss at 18% of the line rate, and
+       no loss or gap event after the first gap's backlog at half the
+       line rate and after a host stall at full load)

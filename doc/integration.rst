@@ -350,11 +350,14 @@ Reset               Effect
                     AXI4-Lite slave. The divider is cleared three cycles
                     after the reset reaches the core, so ``axil_clk`` and
                     ``axil_clk_out`` stop. Line input is discarded and
-                    ``host_tvalid`` is low.
+                    ``host_tvalid`` is low. The slave's readies and
+                    ``axil_irq`` are low, and a response that it was
+                    offering stays offered until it is taken.
 ``axil_rst_n``      resets the AXI4-Lite slave alone, stretched to at
                     least 8 ``clk`` cycles. ``axil_rst_n`` must stay low
                     for at least three ``axil_clk_out`` cycles (six
-                    ``clk`` cycles). The core goes on arbitrating.
+                    ``clk`` cycles). The slave's readies, valids and
+                    ``axil_irq`` are low. The core goes on arbitrating.
 ==================  =====================================================
 
 The chip must keep to the following order:

@@ -313,6 +313,18 @@ cycles, which exceeds a full search pass of both queues (at most 2 x 256
 cycles with writes taking the queue's port first). A new ``GAP_TIMEOUT``
 applies at once, to running timers too.
 
+A message that a line loses for space (counted in that line's
+``OVERFLOW``) can no longer arrive on that line. Each line keeps, for each
+unit, a run of consecutive sequences lost for space. A lost sequence one
+past the run's last extends it. Any other starts a new run if the line has none
+or E[u] has passed its last, and is not recorded otherwise. When E[u] of
+a waiting unit lies inside the runs of both lines, a gap is declared without
+the timer or a pass. E[u] then moves to one past the lower of the two runs'
+last sequences, and the event counts the skipped sequences as above. This
+happens within 8 cycles of E[u] entering both runs or of the lost message
+that completes them, once the previous gap event has been accepted. A load
+of E[u] or a disable of the unit clears its runs.
+
 A load of E[u] from the registers stalls resolution in that cycle and the
 next, and the heads' verdicts are formed again in the cycle after, so a load
 costs resolution three cycles. A gap move stalls it for three cycles too.
@@ -470,7 +482,7 @@ Counters are 32 bits and wrap.
 Offset   Name                    Type  Reset    Function
 =======  ======================  ====  =======  ===============================
 0x000    ``UNIT_ENABLE``         RW    0        bit u enables unit u
-0x004    ``GAP_TIMEOUT``         RW    4096     bits 23:0, cycles
+0x004    ``GAP_TIMEOUT``         RW    1024     bits 23:0, cycles
 0x008    ``FEED_INFO``           RO    -        bits 3:0 NUM_UNITS
 0x040    ``A_PACKETS``           RO    0        packets accepted whole, line A
 0x044    ``A_MESSAGES``          RO    0        messages queued, line A
@@ -552,7 +564,10 @@ Reset                  Behaviour
                        reaches the core, so the slave sees reset edges before
                        ``axil_clk`` and ``axil_clk_out`` stop. Line input is
                        discarded, ``host_tvalid`` is low and every AXI4-Lite
-                       ready is low. Registers return to their reset values.
+                       ready and ``axil_irq`` are low. A response that the
+                       slave was offering stays offered, unchanged, until
+                       the master takes it. Registers return to their reset
+                       values.
 ``axil_rst_n`` low     synchronized on ``clk``, stretched to at least 8 cycles
                        of ``clk`` (4 edges of ``axil_clk``), and held for 8
                        cycles after ``axil_clk`` restarts. ``axil_rst_n``
@@ -560,15 +575,17 @@ Reset                  Behaviour
                        cycles (six ``clk`` cycles). Only the slave is reset,
                        and arbitration and the host stream go on. Registers
                        keep their values. All ready and valid outputs of the
-                       slave are low while it is reset. After the reset,
+                       slave and ``axil_irq`` are low while it is reset,
+                       from the fifth ``clk`` cycle of the reset on, at
+                       power-up too. After the reset,
                        ``axil_awready`` and ``axil_arready`` stay low until
                        the register bus has no access in flight.
 =====================  ========================================================
 
-An access that the slave had accepted and not yet answered when a core reset
-arrived is remembered by flags that only ``axil_rst_n`` clears, and is
-answered with SLVERR (read data 0) once the core reset has ended (design
-review table, row R3). Because those flags are cleared only by
+An access that the slave had accepted and not yet offered a response for
+when a core reset arrived is remembered by flags that only ``axil_rst_n``
+clears, and is answered with SLVERR (read data 0) once the core reset has
+ended (design review table, row R3). Because those flags are cleared only by
 ``axil_rst_n``, both resets must be asserted together at power-up. An access
 may start in the first ``axil_clk_out`` cycle after a reset ends. No port
 accepts a transfer while the logic behind it is in reset.

@@ -180,21 +180,35 @@ Block (bytes)       Words per    Messages held   Skew tolerance
 1,452               91           5               920
 ==================  ===========  ==============  ==============
 
-The worst case is the 16-byte block, at 521 cycles (about 0.5 us). The gap
-timeout must exceed the skew, so its reset value is 4,096 cycles.
+The worst case is the 16-byte block, at 521 cycles (about 0.5 us). A unit
+that waits on a skewed line gives up after the timeout and a search pass,
+which must exceed the skew. The reset value of the timeout is 1,024 cycles,
+the effective minimum, and a pass over a full queue adds at least 256, so
+the wait exceeds every tolerance of the table (1,103 cycles at most).
 
 4.2 True gaps at full load
 -------------------------------------------------------------------------------
 
 A message lost on both lines stalls its unit until the gap timer expires and a
-search pass that started after the expiry has ended, at least 1,024 + 512
-cycles. At full line rate both queues fill in about 520 cycles, so a true gap
-in a feed that carries a single unit at full load costs the messages that
-arrive once the queues are full, and they are counted in ``OVERFLOW``. The
-timeout must still exceed the line skew (see 'Line skew' above), so this loss
-cannot be removed by a shorter timeout. Below about a quarter of the line rate
-a true gap costs nothing but the missing message, and the gap runs of the
-testbench are made at such loads.
+search pass that started after the expiry has ended, at least 1,024 cycles
+and at most about 1,024 + 2 x 512 with the reset value. At full line rate
+both queues fill in about 520 cycles, so a true gap in a feed that carries a
+single unit at full load costs the messages that arrive once the queues are
+full, and they are counted in ``OVERFLOW``. The timeout must still exceed the
+line skew (see 'Line skew' above), so this loss cannot be removed by a
+shorter timeout. At 16-byte blocks the queues hold 256 messages, which last
+2,048 cycles at 0.125 messages per cycle and line, so below about a quarter
+of the line rate a true gap costs nothing but the missing message.
+
+The messages lost while the queues are full are lost on both lines, and
+once E reaches them they would be a new true gap, whose wait would fill the
+queues again. Each line therefore records its latest run of sequences lost
+for space, and a unit whose E lies in the runs of both lines skips them
+within 8 cycles, with a gap event, without a timeout (interface
+specification, 'Gaps'). A wait that outlasts the queues thus costs the
+messages of that wait alone, and after a host stall past its tolerance the
+loss is that of the stall alone. The feed delivers every message again once
+the backlog has drained.
 
 4.3 Host stalls
 -------------------------------------------------------------------------------
@@ -361,6 +375,23 @@ at both corners. Paths between ``clk`` and ``axil_clk`` registers are
 ordinary synchronous paths as well. STA times them at both corners like any
 other, and they take no exception.
 
+The two gate registers that force the slave's outputs low in reset
+(``clock_reset``) are the one exception. Their paths to the AXI4-Lite
+outputs take two ``clk`` cycles, by the following argument, which
+``make proof-gates`` proves by induction from any register state (it fails
+on a copy whose gates may load on the last cleared edge). A gate register
+loads only when (a) its copy of the divider's register is 0 and the divider
+is not being cleared, or (b) the divider is cleared and the shift register
+behind the clear holds a one in its middle stage. The copy has the divider's
+next-state function (cleared by the same term, otherwise toggled), so it
+equals the divider from the first clear on, which every power-up reset gives
+within six cycles. In case (a) the divider goes from 0 to 1 at that edge,
+so ``axil_clk`` rises with the load and next rises two edges later. In case
+(b) the clear is still asserted at the next edge, so ``axil_clk`` cannot
+rise there. Every change of a gate is therefore at least two ``clk`` edges
+ahead of the next ``axil_clk_out`` edge that samples it, while ``scan_en``
+is low, which the functional mode holds.
+
 6.5 Clock gating and idle power
 -------------------------------------------------------------------------------
 
@@ -427,9 +458,16 @@ follows.
   returned to a new access.
 
 No port accepts a transfer while the logic behind it is in reset. The slave's
-ready outputs are forced low while its reset is asserted. An access that was
-accepted and not answered when a core reset arrived is answered with SLVERR
-once the reset ends (design review table, row R3).
+ready outputs and ``axil_irq`` are forced low while either reset is
+asserted, and its valid outputs while the AXI4-Lite reset is asserted, from
+gate registers on ``clk`` (see 'Divided clock'). At power-up the divider can
+be cleared before ``axil_clk`` has reset the slave, so its registers alone
+would show their power-up values until the first edge after the reset. A
+response that was being offered when a core reset alone arrives stays
+offered until the master takes it, because the master is not reset with the
+core. An access that was accepted and not offered a response when a core
+reset arrived is answered with SLVERR once the reset ends (design review
+table, row R3).
 
 
 8. Floorplan
