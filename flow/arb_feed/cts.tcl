@@ -242,6 +242,60 @@ foreach entry $sram_clocks {
 
 
 # ==============================================================================
+# Flops on inner tree nets
+# ==============================================================================
+
+# The builder can leave a flop on a net that also drives tree buffers, and
+# such a net spans its whole branch. In feed_route_9 one flop hung 87 um from
+# a level-2 buffer, and its clock pin read 108 ps of slew at TT. Each such
+# flop moves to the nearest leaf net below the same net.
+set strays {}
+foreach net [$block getNets] {
+  set driver NULL
+  set buffers 0
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match clkbuf* [[$iterm getInst] getName]]} {
+      incr buffers
+    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $iterm
+    }
+  }
+  if {$driver ne "NULL" && [string match clkbuf* [$driver getName]] && $buffers > 0 && [llength $flops]} {
+    foreach iterm $flops {
+      lappend strays [list $iterm $net]
+    }
+  }
+}
+foreach entry $strays {
+  lassign $entry iterm net
+  lassign [[$iterm getInst] getLocation] flop_x flop_y
+  set best NULL
+  set best_distance inf
+  foreach leaf [leaf_nets $net] {
+    if {$leaf eq $net} {
+      continue
+    }
+    lassign [driver_location $leaf] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts: no leaf net below [$net getName] for [[$iterm getInst] getName]"
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "cts: %s moved from %s to %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    [$net getName] [$best getName] [expr {$best_distance / double($micron)}]]
+}
+puts "cts: [llength $strays] flops moved off inner tree nets"
+
+# ==============================================================================
 # Ungated registers
 # ==============================================================================
 
