@@ -235,6 +235,19 @@ foreach entry $sram_clocks {
     [$buffer findITerm Y] connect $buffer_net
     $pin connect $buffer_net
     estimate_parasitics -placement
+
+    # A buffer that ends the SRAM's lead of 30 ps is taken out again, since
+    # the write data would then need hold buffers. In feed_route_9 one buffer
+    # took an SRAM to 17.6 ps ahead, and 154 hold buffers beside its pins
+    # raised the VSS drop there to 0.70%.
+    if {[get_property [get_pins $inst_name/clk] arrival_max_rise] > $mean_latency - 30.0} {
+      $pin disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      $pin connect $upstream
+      estimate_parasitics -placement
+      break
+    }
   }
   puts [format "cts: %s clock at %.1f ps after %d delay buffers" $inst_name \
     [get_property [get_pins $inst_name/clk] arrival_max_rise] $stage]
