@@ -803,15 +803,15 @@ module seq_arbiter #(
   // run without waiting for the timer. A loss that does not extend the run
   // starts a new one only once E has passed the old, because the single
   // losses that follow a long run as the queue frees would otherwise replace
-  // it before E gets there. The membership test and the distance take two
-  // registered stages, and each stage is kept only while E of the unit does
-  // not change.
+  // it before E gets there. The membership test and the lower run end take
+  // two registered stages, each kept only while E of the unit does not
+  // change, and the distance is taken in the declaration's first cycle.
   logic                 lost_in_valid [LINES];
   logic [2:0]           lost_in_unit [LINES];
   logic [39:0]          lost_in_seq [LINES];
   logic [NUM_UNITS-1:0] run_clear;
   logic [NUM_UNITS-1:0] lost_both;
-  logic [7:0][39:0]     jump_distance_all;
+  logic [7:0][39:0]     jump_next_all;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -832,24 +832,32 @@ module seq_arbiter #(
 
   for (genvar unit = 0; unit < 8; unit++) begin : g_jump_pack
     if (unit >= NUM_UNITS) begin : g_unused
-      assign jump_distance_all[unit] = '0;
+      assign jump_next_all[unit] = '0;
     end
   end
 
+  // One past each line's lost sequence, shared by the units
+  logic [39:0]  lost_in_next [LINES];
+
+  assign lost_in_next[0] = lost_in_seq[0] + 40'd1;
+  assign lost_in_next[1] = lost_in_seq[1] + 40'd1;
+
   for (genvar unit = 0; unit < NUM_UNITS; unit++) begin : g_lost
-    logic         run_valid [LINES];
-    logic [39:0]  run_first [LINES];
-    logic [39:0]  run_next [LINES];
     logic         in_run [LINES];
-    logic [39:0]  distance [LINES];
+    logic [39:0]  next_of [LINES];
     logic         inside_both;
     logic         stage_fresh;
-    logic [39:0]  stage_distance [LINES];
-    logic [39:0]  jump_distance;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [39:0]  next_order;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [39:0]  jump_next;
 
     assign run_clear[unit] = (expected_load && (expected_load_unit == 3'(unit))) || !unit_enable[unit];
 
     for (genvar line = 0; line < LINES; line++) begin : g_run
+      logic         run_valid;
+      logic [39:0]  run_first;
+      logic [39:0]  run_next;
       logic         lost_here;
       logic         extend;
       logic         passed;
@@ -859,35 +867,36 @@ module seq_arbiter #(
       /* verilator lint_on UNUSEDSIGNAL */
 
       assign lost_here = lost_in_valid[line] && (lost_in_unit[line] == 3'(unit));
-      assign extend    = run_valid[line] && (lost_in_seq[line] == run_next[line]);
-      assign passed    = !run_valid[line] || !from_next[39];
+      assign extend    = run_valid && (lost_in_seq[line] == run_next);
+      assign passed    = !run_valid || !from_next[39];
 
       always_ff @(posedge clk) begin
         if (!rst_n)
-          run_valid[line] <= 1'b0;
+          run_valid <= 1'b0;
         else if (run_clear[unit])
-          run_valid[line] <= 1'b0;
+          run_valid <= 1'b0;
         else if (lost_here)
-          run_valid[line] <= 1'b1;
+          run_valid <= 1'b1;
       end
 
       always_ff @(posedge clk) begin
         if (lost_here && !extend && passed)
-          run_first[line] <= lost_in_seq[line];
+          run_first <= lost_in_seq[line];
         if (lost_here && (extend || passed))
-          run_next[line] <= lost_in_seq[line] + 40'd1;
+          run_next <= lost_in_next[line];
       end
 
       // first <= E < next, with the signs of the 40-bit differences
-      assign from_first     = expected_seq[unit][39:0] - run_first[line];
-      assign from_next      = expected_seq[unit][39:0] - run_next[line];
-      assign in_run[line]   = run_valid[line] && !from_first[39] && from_next[39];
-      assign distance[line] = run_next[line] - expected_seq[unit][39:0];
+      assign from_first    = expected_seq[unit][39:0] - run_first;
+      assign from_next     = expected_seq[unit][39:0] - run_next;
+      assign in_run[line]  = run_valid && !from_first[39] && from_next[39];
+      assign next_of[line] = run_next;
     end
 
     assign inside_both = in_run[0] && in_run[1];
+    assign next_order  = next_of[0] - next_of[1];
 
-    // Stage 1: membership and both distances
+    // Stage 1: membership and the lower run end, both lines' runs holding E
     always_ff @(posedge clk) begin
       if (!rst_n)
         stage_fresh <= 1'b0;
@@ -896,11 +905,10 @@ module seq_arbiter #(
     end
 
     always_ff @(posedge clk) begin
-      stage_distance[0] <= distance[0];
-      stage_distance[1] <= distance[1];
+      jump_next <= next_order[39] ? next_of[0] : next_of[1];
     end
 
-    // Stage 2: the shorter distance
+    // Stage 2: E unchanged since the membership was taken
     always_ff @(posedge clk) begin
       if (!rst_n)
         lost_both[unit] <= 1'b0;
@@ -908,11 +916,7 @@ module seq_arbiter #(
         lost_both[unit] <= stage_fresh && !change[unit] && !run_clear[unit];
     end
 
-    always_ff @(posedge clk) begin
-      jump_distance <= below(stage_distance[1], stage_distance[0]) ? stage_distance[1] : stage_distance[0];
-    end
-
-    assign jump_distance_all[unit] = jump_distance;
+    assign jump_next_all[unit] = jump_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -1099,7 +1103,7 @@ module seq_arbiter #(
       jump_seen <= lost_both;
   end
 
-  assign jump_pick = pick_narrow({{(8-NUM_UNITS){1'b0}}, declare_onehot}, jump_distance_all);
+  assign jump_pick = pick_narrow({{(8-NUM_UNITS){1'b0}}, declare_onehot}, jump_next_all) - pick_narrow({{(8-NUM_UNITS){1'b0}}, declare_onehot}, expected_low);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
