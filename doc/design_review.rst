@@ -70,9 +70,14 @@ is a run of the top-level testbench.
        unreset.
      - S
      - The gate is held open during reset and one cycle after.
-     - ``test=resets``, and the four-state reset simulation
-       (``make xprop-rtl``, and ``make xprop-feed-netlist`` with the
-       routed partition netlist)
+     - ``test=resets``, and the four-state reset simulation, which fails
+       a slave ready or valid that is not low once the reset has taken
+       effect and any of 20 control outputs that is unknown from the
+       release on (``make xprop-rtl``, and ``make xprop-feed-netlist`` with
+       the routed partition netlist). On the repaired RTL every control
+       output is known and the slave's outputs are low in all 20 reset
+       samples, and the check fails only its read of ``GAP_TIMEOUT``,
+       whose expected reset value is the former 4,096 (``xprop_27``)
    * - 7
      - The AXI4-Lite reset is sampled by a stopped clock, and a late
        response is returned to the next read.

@@ -533,12 +533,15 @@ chip level the following remain:
 10. Known limitations
 ===============================================================================
 
-Both levels are signed off and ``signoff/pending`` is empty. Release 1.0
-is made: ``make signoff`` rebuilt both levels from an empty build folder
-bit for bit equal to the signed-off databases (``release_build_1``), and
-with the release bars both levels give SIGNOFF PASS on them
-(``release_build_2``). What remains below the limits or outside the
-sign-off is listed here.
+The signed-off macro is release 1.0, whose RTL holds three faults that were
+repaired after it (release notes, 'After release 1.0'): the AXI4-Lite
+slave's readies and valids at power-up, a response dropped by a core reset
+alone, and the loss after a true gap under moderate load. The repaired
+design is not signed off. Its partition misses the die outline, 26,586
+against 25,900 um2 (``feed_signoff_11``), and its top 142,371 against
+139,500 um2 (``top_signoff_13``), so a chip that takes the repaired macro
+must plan for the larger outline until the partition shrinks. The items
+below are those of release 1.0.
 
 =================================  ============================================  ==================
 Item                               Figure                                        Run
@@ -550,7 +553,7 @@ partition views                    optimistic by up to 43.3 ps (setup, SS) and  
                                    25.3 ps (hold, FF) against the routed
                                    partition; the top's ECO covers the
                                    measured error by margins
-partition hold buffers             3,457, against a goal of well under 3,000    ``feed_route_8``
+partition hold buffers             3,457, against a goal of well under 3,000     ``feed_route_8``
 =================================  ============================================  ==================
 
 The hand-off set itself has these limits:

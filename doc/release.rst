@@ -2,6 +2,30 @@
 Cataract-ARB release notes
 ===============================================================================
 
+After release 1.0
+===============================================================================
+
+Three faults of the release 1.0 RTL were repaired, each with a test that
+fails on the release and passes on the repair (design review table, rows
+C30 to C32):
+
+* At power-up the AXI4-Lite slave's readies and valids could show their
+  power-up values through the reset and at the first ``axil_clk_out`` edge
+  after it. They and ``axil_irq`` are now forced low in reset.
+* A response offered when a core reset alone arrived was dropped and
+  offered again as SLVERR. It now stays offered until it is taken.
+* One true gap under moderate load lost about a third of a feed's messages
+  while the load lasted. ``GAP_TIMEOUT`` now resets to 1,024, and a run of
+  messages lost for space on both lines is skipped at once.
+
+The repaired design is laid out (``feed_route_9``, ``top_route_17``) and
+not signed off: the partition's larger logic misses the die outline at the
+specified starting utilization, and both levels miss clock-pin slew and
+static drop (``feed_signoff_11``, ``top_signoff_13``). The four-state check
+fails only on its constant for the former reset value of ``GAP_TIMEOUT``.
+``signoff/pending`` and the README's 'Open items' give each miss with its
+figure. No release is made of the repaired RTL.
+
 Release 1.0
 ===============================================================================
 

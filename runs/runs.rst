@@ -812,6 +812,60 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - 0
      - drc passes
      - SIGNOFF PASS with the release bars at both levels (29 and 30 checks, lock, levels and record among them); every figure equal to ``feed_signoff_10`` and ``top_signoff_12`` but for the testbench's run length and mutant shares; own checks equal to ``metrics17`` and ``idle_power_6``; 1 h 55 min in all; a first start failed the top's levels and record, since the top's run began before the partition's ended (record ``release_build_2``)
+   * - ``rtl_repair_1`` (bench, four-state simulation and proof on the repaired RTL against release 1.0)
+     - ced0f37
+     - RTL
+     - -
+     - -
+     - -
+     - none at 18% of the line rate (3,024 of 8,000 per line on release 1.0)
+     - -
+     - the new tests fail on release 1.0 and pass on the repair; ``make proof-gates`` passes and its broken twin fails; the four-state check fails only on its GAP_TIMEOUT constant (``xprop_27``); mutants 27 of 30 and 18 of 20 at the top (record ``rtl_repair_1``)
+   * - ``feed_route_9`` (arb_feed on the repaired RTL, from an empty build folder)
+     - a9fda9a
+     - GDS and views
+     - +12.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0 router violations
+     - die 163.03 x 163.08 um, 48,987 cells in synthesis, 4,187 hold buffers, 607 fanout buffers (record ``feed_route_9``)
+   * - ``feed_signoff_11`` (arb_feed, whole ``signoff run -j 4 --record`` on ``feed_route_9``)
+     - d070a30
+     - sign-off
+     - +12.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - drc passes
+     - SIGNOFF FAIL: clocks (108.13 ps of clock-pin slew at TT), ir (VSS 0.701%), rtl (163 registers), goals (die 26,586 um2); 23 checks pass; 56.03 mW (record ``feed_route_9``)
+   * - ``syn3`` (arb_feed synthesis with one run end per unit)
+     - 3c8b30c
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 13,310.6 um2 against 13,451.0, 48,241 cells; without the input register of the lost sequence 13,330.3 um2 (record ``feed_route_9``)
+   * - ``top_route_17`` (arb_top from synthesis on ``feed_route_9``)
+     - d070a30
+     - GDS
+     - +23.8
+     - 0
+     - +2.0 (FF)
+     - 0
+     - routing passes
+     - die 379.08 x 375.57 um, 19,045 own cells in synthesis; empty route fix list (record ``top_route_17``)
+   * - ``top_signoff_13`` (arb_top, whole ``signoff run -j 8 --record`` on ``top_route_17``)
+     - d070a30
+     - sign-off
+     - +23.8
+     - 0
+     - +2.0 (FF)
+     - 0
+     - drc passes
+     - SIGNOFF FAIL: ir (VSS 2.586%), clocks (72.6 ps at TT), levels, goals (die 142,371 um2); 24 checks pass; 283.78 mW; four-state netlist run known and low but for the GAP_TIMEOUT constant (``xprop_netlist_27``); scan flushes pass (record ``top_route_17``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
@@ -819,7 +873,8 @@ Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``top_trial_7.rst``, ``top_route_7.rst``, ``top_trial_10.rst``, ``top_route_10.rst``,
 ``feed_route_7.rst``, ``top_trial_15.rst``, ``feed_route_8.rst``, ``top_route_13.rst``,
 ``top_route_14.rst``, ``top_route_15.rst``, ``top_route_16.rst``,
-``bench_mutants.rst``, ``release_build_1.rst`` and ``release_build_2.rst``.
+``bench_mutants.rst``, ``release_build_1.rst``, ``release_build_2.rst``,
+``rtl_repair_1.rst``, ``feed_route_9.rst`` and ``top_route_17.rst``.
 
 The pictures ``arb_feed_placed.png`` and ``arb_top_placed.png`` are generated
 by ``make feed-picture`` and ``make top-picture`` (``scripts/layout_picture.py``)
@@ -829,7 +884,10 @@ from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.
 databases of ``feed_route_8`` and ``top_route_16``.
 
 The continuous-integration checks were last rehearsed on a clean clone
-at 62de227, with the malformed run's overflow step, and an empty home
+at ced0f37, with the repaired RTL, the new tests and the proof of the slave
+gates, and an empty home folder (``bash .ci/run``): all nine steps passed
+in 19 min 25 s, beside the layout and sign-off runs of the repaired RTL.
+Before that, a rehearsal at 62de227, with the malformed run's overflow step, and an empty home
 folder (``bash .ci/run``): all seven steps passed in 20 minutes, the top's
 function checks (1,212 s) the longest, on an otherwise idle machine. A
 rehearsal at cdebd70, the records of ``release_build_2``, passed all seven

@@ -24,6 +24,27 @@ hold) with 5% derates. Every SRAM has a typical view only, timed with a 10%
 derate, so figures that rest on it are estimates. Each run is listed in
 `runs/runs.rst` with the commit of the sources it read.
 
+The RTL was repaired after release 1.0 (see 'Status'), and the repaired
+design is not signed off. Its figures are given first.
+
+| Target | Limit | Measured on the repaired RTL | Run and commit |
+|---|---|---|---|
+| messages resolved per cycle, workload | at least 0.95 | 0.9836 | bench `test=workload` in `so_feed_fn3` and `so_top_fn3`, 3c8b30c |
+| latency, last line word to first host word | 22 cycles | 12 cycles | same |
+| one true gap at 18% of the line rate | the missing message alone | none lost, one gap event of count 1 | bench `test=gaps` (`true_gaps`), same |
+| line and branch coverage | at least 90% | 99.89% and 99.35% (partition), 99.16% and 98.61% (top) | `so_feed_fn3`, `so_top_fn3`, 3c8b30c |
+| mutants caught | 26 of 30 | 26 of 30 and 19 of 20 in control logic (partition), 27 of 30 and 18 of 20 (top) | same |
+| no control output unknown after reset (four-state) | none | none on the RTL and on the routed netlists, and the slave's readies and valids low in every reset sample; the check fails on its read of `GAP_TIMEOUT`, whose expected reset value is the former 4,096 | `xprop_27`, `xprop_netlist_27` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks (108.13 ps of clock-pin slew at TT), ir (VSS 0.701%), rtl (163 registers), goals (die); 23 checks pass | `feed_signoff_11` on `feed_route_9`, a9fda9a |
+| partition setup and hold, routed | WNS at least 0 | +12.3 ps (setup, SS), +5.6 ps (hold, FF) | `feed_signoff_11` |
+| partition die | at most 25,900 um2 | 26,586 um2 (163.03 x 163.08 um) | `feed_signoff_11` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir (VSS 2.586%), clocks (72.6 ps at TT), levels, goals (die); 24 checks pass | `top_signoff_13` on `top_route_17`, d070a30 |
+| top setup and hold, routed | WNS at least 0 | +23.8 ps (setup, SS), +2.0 ps (hold, FF) | `top_signoff_13` |
+| top die | at most 139,500 um2 | 142,371 um2 (379.08 x 375.57 um) | `top_signoff_13` |
+
+The figures of release 1.0 (commit 9c3c2f2), the last design signed off,
+follow.
+
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
 | messages resolved per cycle, workload | at least 0.95 | 0.9836 | bench `test=workload` in `feed_signoff_7`, 94d74a2, and `top_signoff_6`, 5d6a14b |
@@ -57,6 +78,25 @@ derate, so figures that rest on it are estimates. Each run is listed in
 
 ## Status
 
+Three faults of the release 1.0 RTL were repaired after it (record
+`rtl_repair_1`, design review rows C30 to C32). The AXI4-Lite slave's
+readies, valids and `axil_irq` are now forced low in reset from gate
+registers on `clk`, whose two-cycle paths to the outputs `make proof-gates`
+proves; a response offered when a core reset alone arrives stays offered
+until it is taken; and `GAP_TIMEOUT` resets to 1,024, while each line
+records its run of sequences lost for space, so that a unit skips a run lost
+on both lines at once. Each fault has a test that fails on release 1.0 and
+passes on the repair. The repaired design is not signed off. Its partition
+grew by 3,181 cells in synthesis, so at the specified starting utilization
+of 54% its die (26,586 um2) misses the outline of 25,900 um2, and the top
+built around four such partitions misses its own. The partition's other
+misses, clock-pin slew at one flop that the tree builder left on an inner
+net and a static drop beside an SRAM whose clock lead a delay buffer had
+spent, have fixes in the tree stage (4cf00c1, 96aa132). Each miss stands in
+`signoff/pending` with its figure. The layouts and sign-off runs of the
+repaired RTL are `feed_route_9`, `feed_signoff_11`, `top_route_17` and
+`top_signoff_13` (records `feed_route_9` and `top_route_17`).
+
 Release 1.0 is made at commit 9c3c2f2 (release notes, 'Release 1.0'). Both
 levels are signed off with the release bars in `release_build_2`, `make
 signoff SIGNOFF_FLAGS=--release` at that commit: SIGNOFF PASS for the
@@ -66,8 +106,9 @@ hand-off set read back, every scan chain flushed and the four-state
 simulation passing. The databases judged are those that `release_build_1`
 rebuilt from an empty build folder at commit 5bee046 (3 h 54 min of
 layout), bit for bit equal to `feed_route_8` and `top_route_16`; no layout
-input has changed since. Every figure of the table above was measured
-again there and is unchanged. The signoff pending list is empty.
+input had changed. Every figure of the release 1.0 table above was
+measured again there and is unchanged. Its RTL holds the three faults
+above.
 
 The RTL of both levels was frozen at commit `2bc369d` (design plan, 'RTL
 freeze'). Changes at the top followed, each on a sign-off report: the host
@@ -112,7 +153,7 @@ scan-flush-top`, `scan16`).
 | `doc/plan.rst` | structure, throughput, tolerances, latency, clocks, floorplan, power, scan, sizes, protocol models |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/integration.rst` | hand-off set, ports and budgets, clocks, resets, scan, supplies, open items for the chip |
-| `doc/release.rst` | release notes of release 1.0: what is signed off and what is open |
+| `doc/release.rst` | release notes: release 1.0, what is signed off and open, and the repair after it |
 | `tests/cases/README.rst` | the testbench's case files |
 | `runs/runs.rst` | every run that decided something, with its record |
 
@@ -121,7 +162,8 @@ scan-flush-top`, `scan16`).
 The project needs the tools of the chip machine on its PATH: OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), Yosys with read_slang,
 Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
-and the sign-off command `signoff`, which judges every level and whose
+SymbiYosys (`sby`) with Yices for the proof of the slave gates, and the
+sign-off command `signoff`, which judges every level and whose
 verdict alone signs a level off. `make model` also needs rumur (Debian
 package `rumur`).
 
@@ -137,18 +179,44 @@ input by `make metrics-selftest` and the `-broken` targets.
 
 | Command | Purpose |
 |---|---|
-| `make test` | the CI checks: lock, design, testbench, coverage and mutants of both levels, the partition flow through global placement, early sign-off of both levels, and the floorplan check (the test command) |
+| `make test` | the CI checks: lock, design, testbench, coverage and mutants of both levels, the partition flow through global placement, early sign-off of both levels, the floorplan check and the proof of the slave gates (the test command) |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each (`SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with `runs/signoff.csv`; `signoff` writes that record only in a run of its own, `SIGNOFF_FLAGS=--record`), the hand-off set with its read-back, the project's own checks (`make metrics`) and the scan and four-state simulations (`make scan-checks`), outside CI; independent steps run side by side, with logs in `build/logs/signoff_all` |
 | `make feed-views` | the partition to GDS and its timing views |
 | `make top-gds` | the top to GDS, with the partition built first |
 | `make handoff` | the hand-off set of both levels in `build/handoff`, with `make handoff-check` to read it back |
 | `make metrics-selftest` | each own check on a bad input, which must fail |
+| `make proof-gates` | the proof of the two-cycle paths from the slave's gate registers, with `make proof-gates-broken` failing on a broken copy (both in CI) |
 | `make model` | the Murphi protocol models, outside CI |
 
 ## Open items
 
-`signoff/pending` is empty: both levels pass every sign-off check. What
-remains open or close to its limit:
+The repaired RTL is not signed off, and `signoff/pending` lists each miss
+with its figure. The misses and the open items are these:
+
+- The partition's die misses its outline (26,586 against 25,900 um2,
+  `feed_signoff_11`), and so the top's (142,371 against 139,500 um2,
+  `top_signoff_13`). The lost-run logic raised synthesis from 45,806 to
+  48,987 cells. One register of the lower run end per unit in place of two
+  distances saved 140 um2 of synthesized area (`syn3`), about 370 um2 short
+  of the outline at the specified 54% starting utilization.
+- The four-state check (`make xprop-rtl`, `make xprop-netlist`) fails on one
+  finding only, its read of feed 0 `GAP_TIMEOUT`, which returns the new
+  reset value 0x400 where the check's constant is 4,096 (`xprop_27`,
+  `xprop_netlist_27`). Every control output is known from the release, and
+  the slave's readies and valids are low in every reset sample.
+- The partition's rtl check found line A's lost-run registers, as elements
+  of unpacked arrays, differing from the netlist, while equivalence and the
+  gate-level bench passed (`feed_signoff_11`); the registers now sit in each
+  line's own scope, which no sign-off run has judged yet.
+- The partition's clock-pin slew at TT (108.13 ps) and VSS drop (0.701%),
+  and the top's clock-pin slew at TT (72.6 ps at spine station flops) and
+  VSS drop (2.586%). The partition's two have tree-stage fixes that no
+  sign-off run has judged yet; the top's two were not analysed.
+- Idle power, flat timing and the hand-off set were not judged on the
+  repaired RTL's layouts; the hand-off read-back failed its pin list, since
+  the larger die moved every pin.
+
+Beside these, from release 1.0, what remains open or close to its limit:
 
 - The top's tree balances at SS with delay buffers, which lose half their
   delay at FF, beside branches of long wire that keep theirs, so registers
@@ -190,9 +258,12 @@ remains open or close to its limit:
   moved one scan path's hold by 13.4 ps (`top_route_15`); the second
   round's 20 ps hold margin and the raised estimates cover that move on
   `top_route_16`, but do not remove it. The route fix stage routes the
-  nets of `flow/arb_top/route_fixes.tsv` alone with every other wire kept
-  (one net, from `top_signoff_11`); that list is written from a sign-off
-  report, so a changed layout needs its list read again.
+  nets of `flow/arb_top/route_fixes.tsv` alone with every other wire kept.
+  That list is written from a sign-off report and is now empty, since the
+  layout changed; the list of `top_route_16` (one net, from
+  `top_signoff_11`) is kept outside the build as
+  `flow/arb_top/route_fixes_top_route_16.tsv` and ran at commit d47878d.
+  `top_signoff_13` found no routing or DRC fault without it.
 - `make signoff` rebuilds both levels from an empty build folder in
   about 4 h of layout (`release_build_1`), and judges, hands off and
   checks them in about 2 h more (`release_build_2`, where the top's
