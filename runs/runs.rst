@@ -866,6 +866,15 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - 0
      - drc passes
      - SIGNOFF FAIL: ir (VSS 2.586%), clocks (72.6 ps at TT), levels, goals (die 142,371 um2); 24 checks pass; 283.78 mW; four-state netlist run known and low but for the GAP_TIMEOUT constant (``xprop_netlist_27``); scan flushes pass (record ``top_route_17``)
+   * - ``metrics18`` (``make metrics`` but idle power, on ``top_route_17`` with ``feed_route_9``)
+     - d070a30
+     - own checks
+     - +12.3 (flat, SS)
+     - 0
+     - +2.0 (flat, FF)
+     - -
+     - -
+     - flat timing, insertion, gating, SLVT, utilization and latency pass; clk spread 100.2 ps at SS (limit 100) and static drop 3.287% of both levels (limit 3%) missed (record ``top_route_17``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,

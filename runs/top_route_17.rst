@@ -69,6 +69,14 @@ sign-off's slack check does not confirm.
   constant of 4,096 (``xprop_netlist_27``).
 * Idle power did not run, because its bench run was stopped to give the
   sign-off runs the cores.
+* The own checks (``make metrics`` without idle power, ``metrics18``) pass
+  flat setup and hold across both levels in both modes (setup +12.3 ps at
+  SS, hold +9.4 ps at SS and +2.0 ps at FF), clock insertion (577.6 ps for
+  ``clk``, 436.9 ps for ``axil_clk``), clock gating (99.96% and 93.15%),
+  SLVT share (7.60% and 0.00%), the partition's starting utilization
+  (53.99%) and latency (12 cycles). They miss the ``clk`` spread at SS,
+  100.2 ps against 100 (91.3 ps at FF), and the static drop of both levels,
+  3.287% against 3%.
 
 3. Not done
 ===============================================================================

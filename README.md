@@ -212,9 +212,13 @@ with its figure. The misses and the open items are these:
   and the top's clock-pin slew at TT (72.6 ps at spine station flops) and
   VSS drop (2.586%). The partition's two have tree-stage fixes that no
   sign-off run has judged yet; the top's two were not analysed.
-- Idle power, flat timing and the hand-off set were not judged on the
-  repaired RTL's layouts; the hand-off read-back failed its pin list, since
-  the larger die moved every pin.
+- On `top_route_17` with `feed_route_9` the own checks pass flat timing
+  across both levels (setup +12.3 ps at SS, hold +2.0 ps at FF), clock
+  insertion, gating, SLVT share, starting utilization and latency, and miss
+  the `clk` spread (100.2 ps at SS against 100) and the static drop of both
+  levels (3.287% against 3%) (`metrics18`). Idle power was not run there,
+  and the hand-off read-back failed its pin list, since the larger die
+  moved every pin.
 
 Beside these, from release 1.0, what remains open or close to its limit:
 
