@@ -80,8 +80,41 @@ same trial (13,330.3 um2) and was dropped.
 5. feed_route_10
 ===============================================================================
 
-``feed_route_10`` builds the partition from an empty build folder at
-3c8b30c, with both tree rules and the reworked lost-run logic.
+``feed_route_10`` built the partition from an empty build folder at
+3c8b30c, with both tree rules and the reworked lost-run logic (14:28 to
+15:31 UTC). ``feed_signoff_12`` is ``signoff run signoff/arb_feed.toml -j
+6`` on it, without ``--record``, so its check ``record`` compares with the
+figures of release 1.0 and fails on the changed size, as it must.
+
+.. code-block:: text
+
+   PASS  clocks  10 of 10 items passed
+   FAIL  ir      drop/VDD: 0.66829 % (at most 0.5), 4.68 mV at
+                 clkbuf_leaf_25_g_line[0].u_buffer.clk (87.75, 133.11)
+                 drop/VSS: 0.71571 % (at most 0.5), 5.01 mV at the same buffer
+   FAIL  rtl     registers: 163 of 9393 registers' next states differ from the RTL:
+                 u_arbiter.g_lost[0].g_run[0].run_first[0], ...
+   FAIL  goals   die_area_um2: 26314 (at most 25900)
+   SIGNOFF FAIL arb_feed (not signed off): 24 passed; failed: rtl, ir, goals, record
+
+The tree rule for stray flops mended the slew: clock-pin slew at TT is
+45.8 ps, and the check passes. Setup passes by +13.1 ps and hold by +4.6 ps
+(FF). The die shrank to 162.16 x 162.27 um with 48,235 cells in synthesis,
+still 414 um2 over the outline.
+
+The drop did not improve. No SRAM took a delay buffer this time, so the
+rule of 96aa132 did not act; two line SRAMs arrived at 315.7 and 314.1 ps,
+after the flops' mean of 302.8 ps, and the repair inserted 5,816 hold
+buffers. The peak now stands at a leaf buffer among twelve BUFx24 buffers
+of four gated subtrees within 8 um, with seven hold buffers nearby, so the
+clock buffers' own current is the cause there.
+
+The rtl check found the same 163 registers, now named in each line's own
+scope, so the unpacked arrays were not the cause. Only line A's run
+registers of both units differ, with one bit of line A's lost-unit register
+and the two upper bits of ``expected_load_unit``. With two units those
+unit bits are always zero, which synthesis may fold into constants; that
+suspect is not confirmed.
 
 6. Not done
 ===============================================================================
@@ -89,3 +122,8 @@ same trial (13,330.3 um2) and was dropped.
 * No partition of the repaired RTL fits the die outline, so no partition
   of it can be signed off, and the top is built around the larger
   partition.
+* The top was not built on ``feed_route_10``.
+* The SRAM clock lead, which the tree stage can only lengthen, is not
+  mended: SRAMs stood 6 to 26 ps ahead of the flops' mean in
+  ``feed_route_9``, and from 69 ps ahead to 13 ps behind it in
+  ``feed_route_10``.

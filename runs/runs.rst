@@ -875,6 +875,24 @@ before the clock tree. A dash marks a figure that the stage does not give.
      - -
      - -
      - flat timing, insertion, gating, SLVT, utilization and latency pass; clk spread 100.2 ps at SS (limit 100) and static drop 3.287% of both levels (limit 3%) missed (record ``top_route_17``)
+   * - ``feed_route_10`` (arb_feed from an empty build folder with the tree rules for stray flops and SRAM leads and the reworked lost-run logic)
+     - 3c8b30c
+     - GDS and views
+     - +13.1
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 router violations
+     - die 162.16 x 162.27 um, 48,235 cells in synthesis, 5,816 hold buffers (record ``feed_route_9``)
+   * - ``feed_signoff_12`` (arb_feed, whole ``signoff run -j 6`` on ``feed_route_10``)
+     - 3c8b30c
+     - sign-off
+     - +13.1
+     - 0
+     - +4.6 (FF)
+     - 0
+     - drc passes
+     - SIGNOFF FAIL: ir (VDD 0.668%, VSS 0.716%), rtl (the same 163 registers), goals (die 26,314 um2), record (size figures against release 1.0); clocks passes (45.8 ps); 24 checks pass; 55.44 mW (record ``feed_route_9``)
 
 Records of the runs are in ``feed_place.rst``, ``bench_wake.rst``,
 ``flow_guards.rst``, ``feed_route.rst``, ``feed_route_2.rst``, ``top_route.rst``,
@@ -893,7 +911,9 @@ from the placed databases of runs ``feed_place_u2`` and ``top_place_views``.
 databases of ``feed_route_8`` and ``top_route_16``.
 
 The continuous-integration checks were last rehearsed on a clean clone
-at ced0f37, with the repaired RTL, the new tests and the proof of the slave
+at 3c8b30c, with the reworked lost-run logic: all nine steps passed in 17
+min 36 s beside the sign-off run of ``feed_route_10``. Before that, a
+rehearsal at ced0f37, with the repaired RTL, the new tests and the proof of the slave
 gates, and an empty home folder (``bash .ci/run``): all nine steps passed
 in 19 min 25 s, beside the layout and sign-off runs of the repaired RTL.
 Before that, a rehearsal at 62de227, with the malformed run's overflow step, and an empty home

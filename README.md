@@ -35,10 +35,10 @@ design is not signed off. Its figures are given first.
 | line and branch coverage | at least 90% | 99.89% and 99.35% (partition), 99.16% and 98.61% (top) | `so_feed_fn3`, `so_top_fn3`, 3c8b30c |
 | mutants caught | 26 of 30 | 26 of 30 and 19 of 20 in control logic (partition), 27 of 30 and 18 of 20 (top) | same |
 | no control output unknown after reset (four-state) | none | none on the RTL and on the routed netlists, and the slave's readies and valids low in every reset sample; the check fails on its read of `GAP_TIMEOUT`, whose expected reset value is the former 4,096 | `xprop_27`, `xprop_netlist_27` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks (108.13 ps of clock-pin slew at TT), ir (VSS 0.701%), rtl (163 registers), goals (die); 23 checks pass | `feed_signoff_11` on `feed_route_9`, a9fda9a |
-| partition setup and hold, routed | WNS at least 0 | +12.3 ps (setup, SS), +5.6 ps (hold, FF) | `feed_signoff_11` |
-| partition die | at most 25,900 um2 | 26,586 um2 (163.03 x 163.08 um) | `feed_signoff_11` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir (VSS 2.586%), clocks (72.6 ps at TT), levels, goals (die); 24 checks pass | `top_signoff_13` on `top_route_17`, d070a30 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir (VDD 0.668%, VSS 0.716%), rtl (163 registers), goals (die), record (size against release 1.0); 24 checks pass, clocks among them | `feed_signoff_12` on `feed_route_10`, 3c8b30c |
+| partition setup and hold, routed | WNS at least 0 | +13.1 ps (setup, SS), +4.6 ps (hold, FF) | `feed_signoff_12` |
+| partition die | at most 25,900 um2 | 26,314 um2 (162.16 x 162.27 um) | `feed_signoff_12` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir (VSS 2.586%), clocks (72.6 ps at TT), levels, goals (die); 24 checks pass | `top_signoff_13` on `top_route_17` with `feed_route_9`, d070a30 |
 | top setup and hold, routed | WNS at least 0 | +23.8 ps (setup, SS), +2.0 ps (hold, FF) | `top_signoff_13` |
 | top die | at most 139,500 um2 | 142,371 um2 (379.08 x 375.57 um) | `top_signoff_13` |
 
@@ -87,15 +87,18 @@ until it is taken; and `GAP_TIMEOUT` resets to 1,024, while each line
 records its run of sequences lost for space, so that a unit skips a run lost
 on both lines at once. Each fault has a test that fails on release 1.0 and
 passes on the repair. The repaired design is not signed off. Its partition
-grew by 3,181 cells in synthesis, so at the specified starting utilization
-of 54% its die (26,586 um2) misses the outline of 25,900 um2, and the top
-built around four such partitions misses its own. The partition's other
-misses, clock-pin slew at one flop that the tree builder left on an inner
-net and a static drop beside an SRAM whose clock lead a delay buffer had
-spent, have fixes in the tree stage (4cf00c1, 96aa132). Each miss stands in
-`signoff/pending` with its figure. The layouts and sign-off runs of the
-repaired RTL are `feed_route_9`, `feed_signoff_11`, `top_route_17` and
-`top_signoff_13` (records `feed_route_9` and `top_route_17`).
+grew by about 2,400 cells in synthesis, so at the specified starting
+utilization of 54% its die (26,314 um2) misses the outline of 25,900 um2,
+and the top built around four such partitions misses its own. The
+partition also misses static drop, at a cluster of clock buffers, and its
+rtl check flags line A's lost-run registers, while equivalence and the
+gate-level bench pass. Clock-pin slew, which one flop that the tree builder
+left on an inner net had broken, passes since the tree stage moves such
+flops (4cf00c1). Each miss stands in `signoff/pending` with its figure. The
+layouts and sign-off runs of the repaired RTL are `feed_route_9` with
+`feed_signoff_11`, `feed_route_10` with `feed_signoff_12` (the last
+partition, at 3c8b30c), and `top_route_17` with `top_signoff_13`, built on
+`feed_route_9` (records `feed_route_9` and `top_route_17`).
 
 Release 1.0 is made at commit 9c3c2f2 (release notes, 'Release 1.0'). Both
 levels are signed off with the release bars in `release_build_2`, `make
@@ -193,25 +196,28 @@ input by `make metrics-selftest` and the `-broken` targets.
 The repaired RTL is not signed off, and `signoff/pending` lists each miss
 with its figure. The misses and the open items are these:
 
-- The partition's die misses its outline (26,586 against 25,900 um2,
-  `feed_signoff_11`), and so the top's (142,371 against 139,500 um2,
-  `top_signoff_13`). The lost-run logic raised synthesis from 45,806 to
-  48,987 cells. One register of the lower run end per unit in place of two
-  distances saved 140 um2 of synthesized area (`syn3`), about 370 um2 short
-  of the outline at the specified 54% starting utilization.
+- The partition's die misses its outline (26,314 against 25,900 um2,
+  `feed_signoff_12`), and so the top's (142,371 against 139,500 um2 on
+  `feed_route_9`, `top_signoff_13`). The lost-run logic raised synthesis
+  from 45,806 to 48,987 cells. One register of the lower run end per unit
+  in place of two distances saved 140 um2 of synthesized area (`syn3`,
+  48,235 cells), about 230 um2 short of the outline at the specified 54%
+  starting utilization.
 - The four-state check (`make xprop-rtl`, `make xprop-netlist`) fails on one
   finding only, its read of feed 0 `GAP_TIMEOUT`, which returns the new
   reset value 0x400 where the check's constant is 4,096 (`xprop_27`,
   `xprop_netlist_27`). Every control output is known from the release, and
   the slave's readies and valids are low in every reset sample.
-- The partition's rtl check found line A's lost-run registers, as elements
-  of unpacked arrays, differing from the netlist, while equivalence and the
-  gate-level bench passed (`feed_signoff_11`); the registers now sit in each
-  line's own scope, which no sign-off run has judged yet.
-- The partition's clock-pin slew at TT (108.13 ps) and VSS drop (0.701%),
-  and the top's clock-pin slew at TT (72.6 ps at spine station flops) and
-  VSS drop (2.586%). The partition's two have tree-stage fixes that no
-  sign-off run has judged yet; the top's two were not analysed.
+- The partition's rtl check finds 163 registers, line A's lost-run
+  registers of both units among them, differing from the netlist, while
+  equivalence and the gate-level bench pass (`feed_signoff_11`,
+  `feed_signoff_12`). The cause is not found.
+- The partition's static drop (VDD 0.668%, VSS 0.716%, `feed_signoff_12`)
+  peaks at twelve BUFx24 clock buffers of four gated subtrees within 8 um;
+  the tree stage's SRAM lead, which it can only lengthen, left two SRAMs
+  behind the flops' mean and 5,816 hold buffers. The top's clock-pin slew
+  at TT (72.6 ps at spine station flops) and VSS drop (2.586%) were not
+  analysed (`top_signoff_13`).
 - On `top_route_17` with `feed_route_9` the own checks pass flat timing
   across both levels (setup +12.3 ps at SS, hold +2.0 ps at FF), clock
   insertion, gating, SLVT share, starting utilization and latency, and miss
