@@ -202,7 +202,7 @@ of the line rate a true gap costs nothing but the missing message.
 
 The messages lost while the queues are full are lost on both lines, and
 once E reaches them they would be a new true gap, whose wait would fill the
-queues again. Each line therefore records its latest run of sequences lost
+queues again. Each line therefore records a run of sequences lost
 for space, and a unit whose E lies in the runs of both lines skips them
 within 8 cycles, with a gap event, without a timeout (interface
 specification, 'Gaps'). A wait that outlasts the queues thus costs the
