@@ -164,11 +164,13 @@ module arb_feed #(
   logic [9:0]    write_pointer [2];
   logic          push_valid [2];
   logic [62:0]   push_desc [2];
+  logic          push_after_loss [2];
   logic          push_ready [2];
   logic          parser_busy [2];
   logic          lost_valid [2];
   logic [2:0]    lost_unit [2];
   logic [39:0]   lost_seq [2];
+  logic [NUM_UNITS-1:0] lost_clear;
   logic          buffer_busy [2];
   logic          read_valid [2];
   logic [8:0]    read_addr [2];
@@ -209,6 +211,7 @@ module arb_feed #(
       .write_odd_data   (write_odd_data),
       .push_valid       (push_valid[line]),
       .push_desc        (push_desc[line]),
+      .push_after_loss  (push_after_loss[line]),
       .push_ready       (push_ready[line]),
       .count_packet     (count_packet[line]),
       .count_message    (count_message[line]),
@@ -218,6 +221,7 @@ module arb_feed #(
       .lost_valid       (lost_valid[line]),
       .lost_unit        (lost_unit[line]),
       .lost_seq         (lost_seq[line]),
+      .lost_clear       (lost_clear),
       .busy             (parser_busy[line])
     );
 
@@ -250,10 +254,12 @@ module arb_feed #(
   // ---------------------------------------------------------------------------
 
   logic         queue_occupied [2];
+  logic [8:0]   queue_fill [2];
   logic         head0_valid [2];
   logic [62:0]  head0_desc [2];
   logic [7:0]   head0_slot [2];
   logic [7:0]   head0_unit_onehot [2];
+  logic         head0_after_loss [2];
   logic         head1_valid [2];
   logic [62:0]  head1_desc [2];
   logic [7:0]   head1_slot [2];
@@ -272,12 +278,15 @@ module arb_feed #(
       .rst_n             (rst_n),
       .push_valid        (push_valid[line]),
       .push_desc         (push_desc[line]),
+      .push_after_loss   (push_after_loss[line]),
       .push_ready        (push_ready[line]),
       .occupied          (queue_occupied[line]),
+      .fill              (queue_fill[line]),
       .head0_valid       (head0_valid[line]),
       .head0_desc        (head0_desc[line]),
       .head0_slot        (head0_slot[line]),
       .head0_unit_onehot (head0_unit_onehot[line]),
+      .head0_after_loss  (head0_after_loss[line]),
       .head1_valid       (head1_valid[line]),
       .head1_desc        (head1_desc[line]),
       .head1_slot        (head1_slot[line]),
@@ -306,10 +315,12 @@ module arb_feed #(
     .expected_load_value       (expected_load_value),
     .expected                  (expected),
     .queue_a_occupied          (queue_occupied[0]),
+    .queue_a_fill              (queue_fill[0]),
     .queue_a_head0_valid       (head0_valid[0]),
     .queue_a_head0_desc        (head0_desc[0]),
     .queue_a_head0_slot        (head0_slot[0]),
     .queue_a_head0_unit_onehot (head0_unit_onehot[0]),
+    .queue_a_head0_after_loss  (head0_after_loss[0]),
     .queue_a_head1_valid       (head1_valid[0]),
     .queue_a_head1_desc        (head1_desc[0]),
     .queue_a_head1_slot        (head1_slot[0]),
@@ -325,10 +336,12 @@ module arb_feed #(
     .queue_a_push_ready        (push_ready[0]),
     .queue_a_push_desc         (push_desc[0]),
     .queue_b_occupied          (queue_occupied[1]),
+    .queue_b_fill              (queue_fill[1]),
     .queue_b_head0_valid       (head0_valid[1]),
     .queue_b_head0_desc        (head0_desc[1]),
     .queue_b_head0_slot        (head0_slot[1]),
     .queue_b_head0_unit_onehot (head0_unit_onehot[1]),
+    .queue_b_head0_after_loss  (head0_after_loss[1]),
     .queue_b_head1_valid       (head1_valid[1]),
     .queue_b_head1_desc        (head1_desc[1]),
     .queue_b_head1_slot        (head1_slot[1]),
@@ -349,6 +362,7 @@ module arb_feed #(
     .line_b_lost_valid         (lost_valid[1]),
     .line_b_lost_unit          (lost_unit[1]),
     .line_b_lost_seq           (lost_seq[1]),
+    .lost_clear                (lost_clear),
     .emit_valid                (emit_valid),
     .emit_ready                (emit_ready),
     .emit_line                 (emit_line),

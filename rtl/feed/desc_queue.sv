@@ -14,15 +14,18 @@ module desc_queue (
   // Push from the line parser
   input  logic         push_valid,
   input  logic [62:0]  push_desc,
+  input  logic         push_after_loss,
   output logic         push_ready,
 
   output logic         occupied,
+  output logic [8:0]   fill,
 
   // Head stage
   output logic         head0_valid,
   output logic [62:0]  head0_desc,
   output logic [7:0]   head0_slot,
   output logic [7:0]   head0_unit_onehot,
+  output logic         head0_after_loss,
   output logic         head1_valid,
   output logic [62:0]  head1_desc,
   output logic [7:0]   head1_slot,
@@ -70,11 +73,11 @@ module desc_queue (
   logic              sram_enable;
   logic [7:0]        sram_addr;
   logic [63:0]       sram_rdata;
-  logic              sram_spare_unused;
 
   assign count             = write_ptr - head_ptr;
   assign count_after_write = count + {8'd0, write};
   assign occupied          = (write_ptr != head_ptr);
+  assign fill              = count_after_write;
 
   // ---------------------------------------------------------------------------
   // SRAM port: write, then refill, then search
@@ -88,15 +91,13 @@ module desc_queue (
 
   assign sram_addr = write ? write_ptr[7:0] : (refill_issue ? read_ptr[7:0] : search_ptr[7:0]);
 
-  // Bit 63 of each word is spare
-  assign sram_spare_unused = sram_rdata[63];
-
+  // Bit 63 of each word holds the loss mark
   sram_256x64 u_sram (
     .clk    (clk),
     .enable (sram_enable),
     .write  (write),
     .addr   (sram_addr),
-    .wdata  ({1'b0, push_desc}),
+    .wdata  ({push_after_loss, push_desc}),
     .rdata  (sram_rdata)
   );
 
@@ -136,15 +137,18 @@ module desc_queue (
   logic [62:0]  incoming_desc;
   logic [7:0]   incoming_slot;
   logic [7:0]   incoming_onehot;
+  logic         incoming_after_loss;
 
-  assign incoming_valid  = bypass || refill_pending;
-  assign incoming_desc   = refill_pending ? sram_rdata[62:0] : push_desc;
+  assign incoming_valid      = bypass || refill_pending;
+  assign incoming_desc       = refill_pending ? sram_rdata[62:0] : push_desc;
+  assign incoming_after_loss = refill_pending ? sram_rdata[63] : push_after_loss;
   assign incoming_slot   = refill_pending ? refill_slot : write_ptr[7:0];
   assign incoming_onehot = 8'd1 << incoming_desc[22:20];
 
   logic [62:0]       stage_desc [STAGE];
   logic [7:0]        stage_slot [STAGE];
   logic [7:0]        stage_onehot [STAGE];
+  logic [STAGE-1:0]  stage_after_loss;
   logic [STAGE-1:0]  stage_valid_next;
 
   for (genvar entry = 0; entry < STAGE; entry++) begin : g_stage
@@ -157,17 +161,20 @@ module desc_queue (
     logic [62:0]  in_desc;
     logic [7:0]   in_slot;
     logic [7:0]   in_onehot;
+    logic         in_after_loss;
 
     if (entry == STAGE - 1) begin : g_top
-      assign above_valid = 1'b0;
-      assign in_desc     = incoming_desc;
-      assign in_slot     = incoming_slot;
-      assign in_onehot   = incoming_onehot;
+      assign above_valid   = 1'b0;
+      assign in_desc       = incoming_desc;
+      assign in_slot       = incoming_slot;
+      assign in_onehot     = incoming_onehot;
+      assign in_after_loss = incoming_after_loss;
     end else begin : g_inner
-      assign above_valid = stage_valid[entry+1];
-      assign in_desc     = shift ? stage_desc[entry+1] : incoming_desc;
-      assign in_slot     = shift ? stage_slot[entry+1] : incoming_slot;
-      assign in_onehot   = shift ? stage_onehot[entry+1] : incoming_onehot;
+      assign above_valid   = stage_valid[entry+1];
+      assign in_desc       = shift ? stage_desc[entry+1] : incoming_desc;
+      assign in_slot       = shift ? stage_slot[entry+1] : incoming_slot;
+      assign in_onehot     = shift ? stage_onehot[entry+1] : incoming_onehot;
+      assign in_after_loss = shift ? stage_after_loss[entry+1] : incoming_after_loss;
     end
 
     if (entry == 0) begin : g_bottom
@@ -186,9 +193,10 @@ module desc_queue (
 
     always_ff @(posedge clk) begin
       if (load) begin
-        stage_desc[entry]   <= in_desc;
-        stage_slot[entry]   <= in_slot;
-        stage_onehot[entry] <= in_onehot;
+        stage_desc[entry]       <= in_desc;
+        stage_slot[entry]       <= in_slot;
+        stage_onehot[entry]     <= in_onehot;
+        stage_after_loss[entry] <= in_after_loss;
       end
     end
   end
@@ -204,6 +212,7 @@ module desc_queue (
   assign head0_desc        = stage_desc[0];
   assign head0_slot        = stage_slot[0];
   assign head0_unit_onehot = stage_onehot[0];
+  assign head0_after_loss  = stage_after_loss[0];
   assign head1_valid       = stage_valid[1];
   assign head1_desc        = stage_desc[1];
   assign head1_slot        = stage_slot[1];

@@ -23,10 +23,12 @@ module seq_arbiter #(
 
   // Queue A
   input  logic                   queue_a_occupied,
+  input  logic [8:0]             queue_a_fill,
   input  logic                   queue_a_head0_valid,
   input  logic [62:0]            queue_a_head0_desc,
   input  logic [7:0]             queue_a_head0_slot,
   input  logic [7:0]             queue_a_head0_unit_onehot,
+  input  logic                   queue_a_head0_after_loss,
   input  logic                   queue_a_head1_valid,
   input  logic [62:0]            queue_a_head1_desc,
   input  logic [7:0]             queue_a_head1_slot,
@@ -44,10 +46,12 @@ module seq_arbiter #(
 
   // Queue B
   input  logic                   queue_b_occupied,
+  input  logic [8:0]             queue_b_fill,
   input  logic                   queue_b_head0_valid,
   input  logic [62:0]            queue_b_head0_desc,
   input  logic [7:0]             queue_b_head0_slot,
   input  logic [7:0]             queue_b_head0_unit_onehot,
+  input  logic                   queue_b_head0_after_loss,
   input  logic                   queue_b_head1_valid,
   input  logic [62:0]            queue_b_head1_desc,
   input  logic [7:0]             queue_b_head1_slot,
@@ -70,6 +74,7 @@ module seq_arbiter #(
   input  logic                   line_b_lost_valid,
   input  logic [2:0]             line_b_lost_unit,
   input  logic [39:0]            line_b_lost_seq,
+  output logic [NUM_UNITS-1:0]   lost_clear,
 
   // Emit to egress
   output logic                   emit_valid,
@@ -154,6 +159,8 @@ module seq_arbiter #(
   logic [62:0]  head0_desc [LINES];
   logic [7:0]   head0_slot [LINES];
   logic [7:0]   head0_onehot [LINES];
+  logic         head0_after_loss [LINES];
+  logic [8:0]   queue_fill [LINES];
   logic         head1_valid [LINES];
   logic [62:0]  head1_desc [LINES];
   logic [7:0]   head1_slot [LINES];
@@ -165,35 +172,39 @@ module seq_arbiter #(
   logic         push_write [LINES];
   logic [62:0]  push_desc [LINES];
 
-  assign head0_valid[0]  = queue_a_head0_valid;
-  assign head0_desc[0]   = queue_a_head0_desc;
-  assign head0_slot[0]   = queue_a_head0_slot;
-  assign head0_onehot[0] = queue_a_head0_unit_onehot;
-  assign head1_valid[0]  = queue_a_head1_valid;
-  assign head1_desc[0]   = queue_a_head1_desc;
-  assign head1_slot[0]   = queue_a_head1_slot;
-  assign head1_onehot[0] = queue_a_head1_unit_onehot;
-  assign word_valid[0]   = queue_a_search_valid;
-  assign word_desc[0]    = queue_a_search_desc;
-  assign word_slot[0]    = queue_a_search_slot;
-  assign word_done[0]    = queue_a_search_done;
-  assign push_write[0]   = queue_a_push_valid && queue_a_push_ready;
-  assign push_desc[0]    = queue_a_push_desc;
+  assign head0_valid[0]      = queue_a_head0_valid;
+  assign head0_desc[0]       = queue_a_head0_desc;
+  assign head0_slot[0]       = queue_a_head0_slot;
+  assign head0_onehot[0]     = queue_a_head0_unit_onehot;
+  assign head0_after_loss[0] = queue_a_head0_after_loss;
+  assign queue_fill[0]       = queue_a_fill;
+  assign head1_valid[0]      = queue_a_head1_valid;
+  assign head1_desc[0]       = queue_a_head1_desc;
+  assign head1_slot[0]       = queue_a_head1_slot;
+  assign head1_onehot[0]     = queue_a_head1_unit_onehot;
+  assign word_valid[0]       = queue_a_search_valid;
+  assign word_desc[0]        = queue_a_search_desc;
+  assign word_slot[0]        = queue_a_search_slot;
+  assign word_done[0]        = queue_a_search_done;
+  assign push_write[0]       = queue_a_push_valid && queue_a_push_ready;
+  assign push_desc[0]        = queue_a_push_desc;
 
-  assign head0_valid[1]  = queue_b_head0_valid;
-  assign head0_desc[1]   = queue_b_head0_desc;
-  assign head0_slot[1]   = queue_b_head0_slot;
-  assign head0_onehot[1] = queue_b_head0_unit_onehot;
-  assign head1_valid[1]  = queue_b_head1_valid;
-  assign head1_desc[1]   = queue_b_head1_desc;
-  assign head1_slot[1]   = queue_b_head1_slot;
-  assign head1_onehot[1] = queue_b_head1_unit_onehot;
-  assign word_valid[1]   = queue_b_search_valid;
-  assign word_desc[1]    = queue_b_search_desc;
-  assign word_slot[1]    = queue_b_search_slot;
-  assign word_done[1]    = queue_b_search_done;
-  assign push_write[1]   = queue_b_push_valid && queue_b_push_ready;
-  assign push_desc[1]    = queue_b_push_desc;
+  assign head0_valid[1]      = queue_b_head0_valid;
+  assign head0_desc[1]       = queue_b_head0_desc;
+  assign head0_slot[1]       = queue_b_head0_slot;
+  assign head0_onehot[1]     = queue_b_head0_unit_onehot;
+  assign head0_after_loss[1] = queue_b_head0_after_loss;
+  assign queue_fill[1]       = queue_b_fill;
+  assign head1_valid[1]      = queue_b_head1_valid;
+  assign head1_desc[1]       = queue_b_head1_desc;
+  assign head1_slot[1]       = queue_b_head1_slot;
+  assign head1_onehot[1]     = queue_b_head1_unit_onehot;
+  assign word_valid[1]       = queue_b_search_valid;
+  assign word_desc[1]        = queue_b_search_desc;
+  assign word_slot[1]        = queue_b_search_slot;
+  assign word_done[1]        = queue_b_search_done;
+  assign push_write[1]       = queue_b_push_valid && queue_b_push_ready;
+  assign push_desc[1]        = queue_b_push_desc;
 
   // ---------------------------------------------------------------------------
   // State
@@ -797,15 +808,17 @@ module seq_arbiter #(
   // Runs lost for space
   // ---------------------------------------------------------------------------
 
-  // Each line keeps, per unit, a run of consecutive sequences lost for
-  // space. Lines deliver a unit's sequences in order, so an E inside the
-  // runs of both lines can no longer arrive, and E moves past the shorter
-  // run without waiting for the timer. A loss that does not extend the run
-  // starts a new one only once E has passed the old, because the single
-  // losses that follow a long run as the queue frees would otherwise replace
-  // it before E gets there. The membership test and the lower run end take
-  // two registered stages, each kept only while E of the unit does not
-  // change, and the distance is taken in the declaration's first cycle.
+  // A sequence that a line lost for space can no longer arrive on it, so an
+  // E lost on both lines is passed without waiting for the timer. A line
+  // knows E as lost in two ways. Its run register holds one run of
+  // consecutive losses per unit, and a loss that does not extend the run
+  // starts a new one only once E has passed the old. A head of the unit
+  // that is ahead of E and carries the loss mark also shows E as lost,
+  // because every sequence between it and the line's previous stored message
+  // of the unit was lost, and that message is already behind E. E then moves
+  // to the lower of the two lines' ends. The membership test and the lower
+  // end take two registered stages, each kept only while E of the unit does
+  // not change, and the distance is taken in the declaration's first cycle.
   // Packed, so that synthesis keeps a flop named after each bit rather than
   // a memory.
   logic [LINES-1:0]        lost_in_valid;
@@ -814,6 +827,8 @@ module seq_arbiter #(
   logic [NUM_UNITS-1:0] run_clear;
   logic [NUM_UNITS-1:0] lost_both;
   logic [7:0][39:0]     jump_next_all;
+  logic [8:0]           stale_count [LINES];
+  logic                 mark_valid [LINES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -837,6 +852,23 @@ module seq_arbiter #(
       assign jump_next_all[unit] = '0;
     end
   end
+
+  // Marks written before a clear of the runs are not used. The entries
+  // queued at the clear are counted out as the head pops them.
+  for (genvar line = 0; line < LINES; line++) begin : g_stale
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        stale_count[line] <= '0;
+      else if (|run_clear)
+        stale_count[line] <= queue_fill[line];
+      else if (resolve[line] && (stale_count[line] != '0))
+        stale_count[line] <= stale_count[line] - 9'd1;
+    end
+
+    assign mark_valid[line] = (stale_count[line] == '0);
+  end
+
+  assign lost_clear = run_clear;
 
   // One past each line's lost sequence, shared by the units
   logic [39:0]  lost_in_next [LINES];
@@ -863,6 +895,8 @@ module seq_arbiter #(
       logic         lost_here;
       logic         extend;
       logic         passed;
+      logic         in_held;
+      logic         head_lost;
       /* verilator lint_off UNUSEDSIGNAL */
       logic [39:0]  from_first;
       logic [39:0]  from_next;
@@ -889,10 +923,15 @@ module seq_arbiter #(
       end
 
       // first <= E < next, with the signs of the 40-bit differences
-      assign from_first    = expected_seq[unit][39:0] - run_first;
-      assign from_next     = expected_seq[unit][39:0] - run_next;
-      assign in_run[line]  = run_valid && !from_first[39] && from_next[39];
-      assign next_of[line] = run_next;
+      assign from_first = expected_seq[unit][39:0] - run_first;
+      assign from_next  = expected_seq[unit][39:0] - run_next;
+      assign in_held    = run_valid && !from_first[39] && from_next[39];
+
+      // Marked head of the unit, ahead of E
+      assign head_lost = head0_valid[line] && head0_onehot[line][unit] && head0_after_loss[line] && mark_valid[line] && verdict_valid[line] && !verdict_skip[line] && !verdict_match[line] && !verdict_behind[line];
+
+      assign in_run[line]  = in_held || head_lost;
+      assign next_of[line] = in_held ? run_next : head0_desc[line][62:23];
     end
 
     assign inside_both = in_run[0] && in_run[1];
