@@ -314,16 +314,32 @@ cycles with writes taking the queue's port first). A new ``GAP_TIMEOUT``
 applies at once, to running timers too.
 
 A message that a line loses for space (counted in that line's
-``OVERFLOW``) can no longer arrive on that line. Each line keeps, for each
-unit, a run of consecutive sequences lost for space. A lost sequence one
-past the run's last extends it. Any other starts a new run if the line has none
-or E[u] has passed its last, and is not recorded otherwise. When E[u] of
-a waiting unit lies inside the runs of both lines, a gap is declared without
-the timer or a pass. E[u] then moves to one past the lower of the two runs'
-last sequences, and the event counts the skipped sequences as above. This
-happens within 8 cycles of E[u] entering both runs or of the lost message
-that completes them, once the previous gap event has been accepted. A load
-of E[u] or a disable of the unit clears its runs.
+``OVERFLOW``) can no longer arrive on that line. A line knows a sequence of
+unit u as lost in either of two ways:
+
+* Its run register, one per unit, holds a run of consecutive sequences lost
+  for space. A lost sequence one past the run's last extends it. Any other
+  starts a new run if the line has none or E[u] has passed its last.
+* Each stored message carries a loss mark, set when every sequence between
+  it and the line's previous stored message of the same unit was lost for
+  space (at least one). When the line's head is such a marked message of
+  unit u and lies ahead of E[u], every sequence from E[u] up to the head is
+  lost on that line. The previous stored message is then already behind
+  E[u].
+
+When E[u] of a waiting unit is known as lost on both lines, a gap is
+declared without the timer or a pass. E[u] then moves to the lower of the
+two lines' ends, which is one past the run's last sequence, or the marked
+head's sequence. The event counts the skipped sequences as above. This
+happens within 8 cycles of E[u] becoming known as lost on both lines, once
+the previous gap event has been accepted. A sequence lost for space on both
+lines is therefore skipped without the timer whatever the line lost before
+or after it, once each line holds its run or the unit's next stored message
+at its head. A run that does not start one past the line's previous stored
+message of the unit (the line skipped a sequence just before it) gives no
+mark, and is known only while it is held in the run register. A load of
+E[u] or a disable of the unit clears its runs and the line's record of the
+unit's last message, and marks already queued at that moment are not used.
 
 A load of E[u] from the registers stalls resolution in that cycle and the
 next, and the heads' verdicts are formed again in the cycle after, so a load

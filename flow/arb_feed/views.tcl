@@ -81,6 +81,15 @@ set ::clock_tree_built [expr {$source_stage ni {global_place detail_place}}]
 read_sdc constraints/arb_feed_views.sdc
 source $platform_dir/setRC.tcl
 
+# The model's arcs are scalars taken at one clock slew. The top's trunk
+# reaches the partition clock pins with 29 to 33 ps of slew at SS, 24 to 28 ps
+# at TT and 22 to 26 ps at FF (top_signoff_16), while an ideal edge left the
+# fast model's hold at u_feed3's line inputs 15.9 ps short of flat timing
+# (+9.3 against -6.7 ps, metrics19). Each corner's latest slew is set on the
+# clock port.
+set clock_slew [dict get {slow 0.033 typical 0.028 fast 0.026} $view]
+set_input_transition $clock_slew [get_ports clk]
+
 if {[file exists $spef]} {
   read_spef $spef
 } else {

@@ -755,6 +755,64 @@ for {set round 0} {$round < 40} {incr round} {
 detailed_placement
 
 # ==============================================================================
+# AXI4-Lite clock
+# ==============================================================================
+
+# The slave's flops stand beside the divider and took axil_clk about 100 ps
+# before the request registers behind their clock gate, a spread of 101.9 ps
+# at SS against 100 (metrics19). The delays above, aimed at the latest
+# axil_clk flop, bring the early branches up to it.
+proc latest_flop {net} {
+    set latest -1e9
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    foreach child [clock_children $net] {
+        set latest [expr {max($latest, [latest_flop $child])}]
+    }
+    return $latest
+}
+
+proc earliest_flop {net} {
+    set earliest 1e9
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    foreach child [clock_children $net] {
+        set earliest [expr {min($earliest, [earliest_flop $child])}]
+    }
+    return $earliest
+}
+
+estimate_parasitics -placement
+set axil_root [[$divider_buffer findITerm Y] getNet]
+set axil_latest [latest_flop $axil_root]
+set axil_earliest [earliest_flop $axil_root]
+if {$axil_latest < 0 || $axil_earliest > 1e8} {
+    error "cts: no axil_clk flop found below [$axil_root getName]"
+}
+set before $added
+set target    [expr {$axil_latest - $delay_step / 2}]
+set allowed   [dict create]
+set own_flops [dict create]
+foreach net [clock_children $axil_root] {
+    delay_allowed $net
+}
+foreach net [clock_children $axil_root] {
+    delay_tree $net 0.0
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: axil_clk flops %.1f to %.1f ps, %d delay buffers, then %.1f to %.1f ps" \
+    $axil_earliest $axil_latest [expr {$added - $before}] [earliest_flop $axil_root] [latest_flop $axil_root]]
+
+# ==============================================================================
 # SRAM clock lead
 # ==============================================================================
 
