@@ -314,32 +314,31 @@ cycles with writes taking the queue's port first). A new ``GAP_TIMEOUT``
 applies at once, to running timers too.
 
 A message that a line loses for space (counted in that line's
-``OVERFLOW``) can no longer arrive on that line. A line knows a sequence of
-unit u as lost in either of two ways:
+``OVERFLOW``) can no longer arrive on that line. Each line keeps, for each
+unit, a run of consecutive sequences lost for space, and marks some stored
+messages in its queue:
 
-* Its run register, one per unit, holds a run of consecutive sequences lost
-  for space. A lost sequence one past the run's last extends it. Any other
-  starts a new run if the line has none or E[u] has passed its last.
-* Each stored message carries a loss mark, set when every sequence between
-  it and the line's previous stored message of the same unit was lost for
-  space (at least one). When the line's head is such a marked message of
-  unit u and lies ahead of E[u], every sequence from E[u] up to the head is
-  lost on that line. The previous stored message is then already behind
-  E[u].
+* A lost sequence one past the run's last extends the run.
+* Any other lost sequence starts a new run if the line has none, if E[u] has
+  passed the old run's last, or if it is one past the unit's last stored
+  message on that line and that message carries the old run's mark. It is
+  not recorded otherwise.
+* A stored message is marked when it is one past the run's last sequence,
+  the run began one past the unit's previous stored message on that line,
+  and no message of the unit was stored in between. Every sequence between
+  the two stored messages was then lost on that line.
+* These tests of adjacency compare bits 15:0 of the sequences.
 
-When E[u] of a waiting unit is known as lost on both lines, a gap is
-declared without the timer or a pass. E[u] then moves to the lower of the
-two lines' ends, which is one past the run's last sequence, or the marked
-head's sequence. The event counts the skipped sequences as above. This
-happens within 8 cycles of E[u] becoming known as lost on both lines, once
-the previous gap event has been accepted. A sequence lost for space on both
-lines is therefore skipped without the timer whatever the line lost before
-or after it, once each line holds its run or the unit's next stored message
-at its head. A run that does not start one past the line's previous stored
-message of the unit (the line skipped a sequence just before it) gives no
-mark, and is known only while it is held in the run register. A load of
-E[u] or a disable of the unit clears its runs and the line's record of the
-unit's last message, and marks already queued at that moment are not used.
+E[u] is lost on a line when it lies inside that line's run, or when the
+line's head is a marked message of unit u whose verdict is ahead. When E[u]
+of a waiting unit is lost on both lines, a gap is declared without the timer
+or a pass. E[u] then moves to the lower of the two lines' ends, which is one
+past the run's last sequence, or the marked head's sequence. The event
+counts the skipped sequences as above. This happens within 8 cycles of E[u]
+becoming lost on both lines, once the previous gap event has been accepted.
+A load of E[u] or a disable of the unit clears its runs, and the marks of
+the unit already queued at that time are not used until that line's queue
+has been empty.
 
 A load of E[u] from the registers stalls resolution in that cycle and the
 next, and the heads' verdicts are formed again in the cycle after, so a load

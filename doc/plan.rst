@@ -202,18 +202,19 @@ of the line rate a true gap costs nothing but the missing message.
 
 The messages lost while the queues are full are lost on both lines, and
 once E reaches them they would be a new true gap, whose wait would fill the
-queues again. The losses of one wait need not form one run on each line:
-as a queue frees one entry at a time, the line stores one message and loses
-the next few, and a later wait can begin before E has passed the first
-wait's run. Each line therefore records a run of sequences lost for space,
-and marks every stored message that follows losses only since the line's
-previous stored message of its unit. A unit whose E is lost on both lines,
-by run or by a marked head ahead of it, skips to the nearer end within 8
-cycles, with a gap event, without a timeout (interface specification,
+queues again. The losses of one wait need not form one run on each line. As
+a queue frees one entry at a time, the line stores one message and loses the
+next few, and a later wait can begin before E has passed the first wait's
+run. Each line therefore records a run of sequences lost for space, and a
+stored message that closes a run which began right after the unit's
+previous stored message carries a mark in its queue word. A new run may
+take the register once the old one is marked. A unit whose E is lost on both
+lines, by run or by a marked head ahead of it, skips to the nearer end within
+8 cycles, with a gap event, without a timeout (interface specification,
 'Gaps'). A wait that outlasts the queues thus costs the messages of that
 wait alone, and after a host stall past its tolerance the loss is that of
 the stall alone. The feed delivers every message again once the backlog has
-drained. The mark takes the queue word's spare bit, so it adds no memory.
+drained. The mark takes the queue word's spare bit.
 
 4.3 Host stalls
 -------------------------------------------------------------------------------

@@ -170,7 +170,6 @@ module arb_feed #(
   logic          lost_valid [2];
   logic [2:0]    lost_unit [2];
   logic [39:0]   lost_seq [2];
-  logic [NUM_UNITS-1:0] lost_clear;
   logic          buffer_busy [2];
   logic          read_valid [2];
   logic [8:0]    read_addr [2];
@@ -211,7 +210,6 @@ module arb_feed #(
       .write_odd_data   (write_odd_data),
       .push_valid       (push_valid[line]),
       .push_desc        (push_desc[line]),
-      .push_after_loss  (push_after_loss[line]),
       .push_ready       (push_ready[line]),
       .count_packet     (count_packet[line]),
       .count_message    (count_message[line]),
@@ -221,7 +219,6 @@ module arb_feed #(
       .lost_valid       (lost_valid[line]),
       .lost_unit        (lost_unit[line]),
       .lost_seq         (lost_seq[line]),
-      .lost_clear       (lost_clear),
       .busy             (parser_busy[line])
     );
 
@@ -254,7 +251,6 @@ module arb_feed #(
   // ---------------------------------------------------------------------------
 
   logic         queue_occupied [2];
-  logic [8:0]   queue_fill [2];
   logic         head0_valid [2];
   logic [62:0]  head0_desc [2];
   logic [7:0]   head0_slot [2];
@@ -281,7 +277,6 @@ module arb_feed #(
       .push_after_loss   (push_after_loss[line]),
       .push_ready        (push_ready[line]),
       .occupied          (queue_occupied[line]),
-      .fill              (queue_fill[line]),
       .head0_valid       (head0_valid[line]),
       .head0_desc        (head0_desc[line]),
       .head0_slot        (head0_slot[line]),
@@ -315,7 +310,6 @@ module arb_feed #(
     .expected_load_value       (expected_load_value),
     .expected                  (expected),
     .queue_a_occupied          (queue_occupied[0]),
-    .queue_a_fill              (queue_fill[0]),
     .queue_a_head0_valid       (head0_valid[0]),
     .queue_a_head0_desc        (head0_desc[0]),
     .queue_a_head0_slot        (head0_slot[0]),
@@ -335,8 +329,8 @@ module arb_feed #(
     .queue_a_push_valid        (push_valid[0]),
     .queue_a_push_ready        (push_ready[0]),
     .queue_a_push_desc         (push_desc[0]),
+    .queue_a_push_after_loss   (push_after_loss[0]),
     .queue_b_occupied          (queue_occupied[1]),
-    .queue_b_fill              (queue_fill[1]),
     .queue_b_head0_valid       (head0_valid[1]),
     .queue_b_head0_desc        (head0_desc[1]),
     .queue_b_head0_slot        (head0_slot[1]),
@@ -356,13 +350,13 @@ module arb_feed #(
     .queue_b_push_valid        (push_valid[1]),
     .queue_b_push_ready        (push_ready[1]),
     .queue_b_push_desc         (push_desc[1]),
+    .queue_b_push_after_loss   (push_after_loss[1]),
     .line_a_lost_valid         (lost_valid[0]),
     .line_a_lost_unit          (lost_unit[0]),
     .line_a_lost_seq           (lost_seq[0]),
     .line_b_lost_valid         (lost_valid[1]),
     .line_b_lost_unit          (lost_unit[1]),
     .line_b_lost_seq           (lost_seq[1]),
-    .lost_clear                (lost_clear),
     .emit_valid                (emit_valid),
     .emit_ready                (emit_ready),
     .emit_line                 (emit_line),

@@ -18,7 +18,6 @@ module desc_queue (
   output logic         push_ready,
 
   output logic         occupied,
-  output logic [8:0]   fill,
 
   // Head stage
   output logic         head0_valid,
@@ -77,7 +76,6 @@ module desc_queue (
   assign count             = write_ptr - head_ptr;
   assign count_after_write = count + {8'd0, write};
   assign occupied          = (write_ptr != head_ptr);
-  assign fill              = count_after_write;
 
   // ---------------------------------------------------------------------------
   // SRAM port: write, then refill, then search

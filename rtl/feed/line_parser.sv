@@ -33,7 +33,6 @@ module line_parser #(
   // Descriptor queue
   output logic                    push_valid,
   output logic [62:0]             push_desc,
-  output logic                    push_after_loss,
   input  logic                    push_ready,
 
   // Counter events
@@ -47,7 +46,6 @@ module line_parser #(
   output logic                    lost_valid,
   output logic [2:0]              lost_unit,
   output logic [39:0]             lost_seq,
-  input  logic [NUM_UNITS-1:0]    lost_clear,
 
   output logic                    busy
 );
@@ -544,81 +542,6 @@ module line_parser #(
     if (final_ok) begin
       push_desc       <= {s1_seq, s1_unit, s1_len, base[8:0]};
       write_ptr_after <= base_after;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Losses before each stored message
-  // ---------------------------------------------------------------------------
-
-  // A stored message is marked when every sequence between it and the line's
-  // previous stored message of its unit was lost for space. The queue keeps
-  // the mark with the descriptor, so the arbiter knows a lost run from the
-  // next stored message whatever runs the line lost before or after it.
-  logic                  event_valid;
-  logic                  event_lost;
-  logic [2:0]            event_unit;
-  logic [39:0]           event_seq;
-  logic [39:0]           event_next;
-  logic                  event_follows;
-  logic [39:0]           seen_next [NUM_UNITS];
-  logic [NUM_UNITS-1:0]  seen_known;
-  logic [NUM_UNITS-1:0]  trail_lost;
-  logic [NUM_UNITS-1:0]  trail_clean;
-  logic [39:0]           prior_next;
-  logic                  prior_known;
-  logic                  prior_lost;
-  logic                  prior_clean;
-
-  // One message outcome per cycle, the queue's answer before a buffer loss
-  assign event_valid = push_valid || (s1_tail_final && !final_ok);
-  assign event_lost  = push_valid ? !push_ready : 1'b1;
-  assign event_unit  = push_valid ? push_desc[22:20] : s1_unit;
-  assign event_seq   = push_valid ? push_desc[62:23] : s1_seq;
-  assign event_next  = event_seq + 40'd1;
-
-  always_comb begin
-    prior_next  = '0;
-    prior_known = 1'b0;
-    prior_lost  = 1'b0;
-    prior_clean = 1'b0;
-    for (int index = 0; index < NUM_UNITS; index++) begin
-      if (event_unit == 3'(index)) begin
-        prior_next  = seen_next[index];
-        prior_known = seen_known[index];
-        prior_lost  = trail_lost[index];
-        prior_clean = trail_clean[index];
-      end
-    end
-  end
-
-  assign event_follows   = prior_known && (event_seq == prior_next);
-  assign push_after_loss = event_follows && prior_lost && prior_clean;
-
-  for (genvar index = 0; index < NUM_UNITS; index++) begin : g_trail
-    logic  here;
-
-    assign here = event_valid && (event_unit == 3'(index));
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        seen_known[index]  <= 1'b0;
-        trail_lost[index]  <= 1'b0;
-        trail_clean[index] <= 1'b0;
-      end else if (lost_clear[index]) begin
-        seen_known[index]  <= 1'b0;
-        trail_lost[index]  <= 1'b0;
-      end else if (here) begin
-        seen_known[index]  <= 1'b1;
-        trail_lost[index]  <= event_lost;
-        if (event_lost)
-          trail_clean[index] <= event_follows && (!prior_lost || prior_clean);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (here)
-        seen_next[index] <= event_next;
     end
   end
 

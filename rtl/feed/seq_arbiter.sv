@@ -23,7 +23,6 @@ module seq_arbiter #(
 
   // Queue A
   input  logic                   queue_a_occupied,
-  input  logic [8:0]             queue_a_fill,
   input  logic                   queue_a_head0_valid,
   input  logic [62:0]            queue_a_head0_desc,
   input  logic [7:0]             queue_a_head0_slot,
@@ -43,10 +42,10 @@ module seq_arbiter #(
   input  logic                   queue_a_push_valid,
   input  logic                   queue_a_push_ready,
   input  logic [62:0]            queue_a_push_desc,
+  output logic                   queue_a_push_after_loss,
 
   // Queue B
   input  logic                   queue_b_occupied,
-  input  logic [8:0]             queue_b_fill,
   input  logic                   queue_b_head0_valid,
   input  logic [62:0]            queue_b_head0_desc,
   input  logic [7:0]             queue_b_head0_slot,
@@ -66,6 +65,7 @@ module seq_arbiter #(
   input  logic                   queue_b_push_valid,
   input  logic                   queue_b_push_ready,
   input  logic [62:0]            queue_b_push_desc,
+  output logic                   queue_b_push_after_loss,
 
   // Messages lost for space
   input  logic                   line_a_lost_valid,
@@ -74,7 +74,6 @@ module seq_arbiter #(
   input  logic                   line_b_lost_valid,
   input  logic [2:0]             line_b_lost_unit,
   input  logic [39:0]            line_b_lost_seq,
-  output logic [NUM_UNITS-1:0]   lost_clear,
 
   // Emit to egress
   output logic                   emit_valid,
@@ -160,7 +159,6 @@ module seq_arbiter #(
   logic [7:0]   head0_slot [LINES];
   logic [7:0]   head0_onehot [LINES];
   logic         head0_after_loss [LINES];
-  logic [8:0]   queue_fill [LINES];
   logic         head1_valid [LINES];
   logic [62:0]  head1_desc [LINES];
   logic [7:0]   head1_slot [LINES];
@@ -177,7 +175,6 @@ module seq_arbiter #(
   assign head0_slot[0]       = queue_a_head0_slot;
   assign head0_onehot[0]     = queue_a_head0_unit_onehot;
   assign head0_after_loss[0] = queue_a_head0_after_loss;
-  assign queue_fill[0]       = queue_a_fill;
   assign head1_valid[0]      = queue_a_head1_valid;
   assign head1_desc[0]       = queue_a_head1_desc;
   assign head1_slot[0]       = queue_a_head1_slot;
@@ -194,7 +191,6 @@ module seq_arbiter #(
   assign head0_slot[1]       = queue_b_head0_slot;
   assign head0_onehot[1]     = queue_b_head0_unit_onehot;
   assign head0_after_loss[1] = queue_b_head0_after_loss;
-  assign queue_fill[1]       = queue_b_fill;
   assign head1_valid[1]      = queue_b_head1_valid;
   assign head1_desc[1]       = queue_b_head1_desc;
   assign head1_slot[1]       = queue_b_head1_slot;
@@ -809,43 +805,39 @@ module seq_arbiter #(
   // ---------------------------------------------------------------------------
 
   // A sequence that a line lost for space can no longer arrive on it, so an
-  // E lost on both lines is passed without waiting for the timer. A line
-  // knows E as lost in two ways. Its run register holds one run of
-  // consecutive losses per unit, and a loss that does not extend the run
-  // starts a new one only once E has passed the old. A head of the unit
-  // that is ahead of E and carries the loss mark also shows E as lost,
-  // because every sequence between it and the line's previous stored message
-  // of the unit was lost, and that message is already behind E. E then moves
-  // to the lower of the two lines' ends. The membership test and the lower
-  // end take two registered stages, each kept only while E of the unit does
-  // not change, and the distance is taken in the declaration's first cycle.
-  // Packed, so that synthesis keeps a flop named after each bit rather than
-  // a memory.
-  logic [LINES-1:0]        lost_in_valid;
-  logic [LINES-1:0][2:0]   lost_in_unit;
-  logic [LINES-1:0][39:0]  lost_in_seq;
+  // E lost on both lines is passed without waiting for the timer. Each line
+  // keeps, per unit, a run of consecutive losses. A stored message that
+  // follows such a run, when the run began one past the unit's previous
+  // stored message, is marked in the queue. A loss that does not extend the
+  // run starts a new one once E has passed the old run, or when it is one
+  // past the last stored message and that message marked the old run, and
+  // is dropped otherwise. A marked head of the unit ahead of E shows E as
+  // lost, because the message stored before it is already behind E. E then
+  // moves to the lower of the two lines' ends. The contiguity tests at a
+  // run's ends compare 16 bits. The membership test and the lower end take
+  // two registered stages, each kept only while E of the unit does not
+  // change, and the distance is taken in the declaration's first cycle.
   logic [NUM_UNITS-1:0] run_clear;
   logic [NUM_UNITS-1:0] lost_both;
   logic [7:0][39:0]     jump_next_all;
-  logic [8:0]           stale_count [LINES];
-  logic                 mark_valid [LINES];
+  logic                 lost_valid [LINES];
+  logic [2:0]           lost_unit [LINES];
+  logic [39:0]          lost_seq [LINES];
+  logic [39:0]          lost_next [LINES];
+  logic [2:0]           push_unit [LINES];
+  logic [39:0]          push_seq [LINES];
+  logic [15:0]          push_next [LINES];
+  logic [NUM_UNITS-1:0] push_mark [LINES];
+  logic                 occupied [LINES];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lost_in_valid[0] <= 1'b0;
-      lost_in_valid[1] <= 1'b0;
-    end else begin
-      lost_in_valid[0] <= line_a_lost_valid;
-      lost_in_valid[1] <= line_b_lost_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lost_in_unit[0] <= line_a_lost_unit;
-    lost_in_seq[0]  <= line_a_lost_seq;
-    lost_in_unit[1] <= line_b_lost_unit;
-    lost_in_seq[1]  <= line_b_lost_seq;
-  end
+  assign lost_valid[0] = line_a_lost_valid;
+  assign lost_unit[0]  = line_a_lost_unit;
+  assign lost_seq[0]   = line_a_lost_seq;
+  assign lost_valid[1] = line_b_lost_valid;
+  assign lost_unit[1]  = line_b_lost_unit;
+  assign lost_seq[1]   = line_b_lost_seq;
+  assign occupied[0]   = queue_a_occupied;
+  assign occupied[1]   = queue_b_occupied;
 
   for (genvar unit = 0; unit < 8; unit++) begin : g_jump_pack
     if (unit >= NUM_UNITS) begin : g_unused
@@ -853,28 +845,16 @@ module seq_arbiter #(
     end
   end
 
-  // Marks written before a clear of the runs are not used. The entries
-  // queued at the clear are counted out as the head pops them.
-  for (genvar line = 0; line < LINES; line++) begin : g_stale
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        stale_count[line] <= '0;
-      else if (|run_clear)
-        stale_count[line] <= queue_fill[line];
-      else if (resolve[line] && (stale_count[line] != '0))
-        stale_count[line] <= stale_count[line] - 9'd1;
-    end
-
-    assign mark_valid[line] = (stale_count[line] == '0);
+  // One past each line's lost and stored sequence, shared by the units
+  for (genvar line = 0; line < LINES; line++) begin : g_line_next
+    assign lost_next[line] = lost_seq[line] + 40'd1;
+    assign push_unit[line] = push_desc[line][22:20];
+    assign push_seq[line]  = push_desc[line][62:23];
+    assign push_next[line] = push_seq[line][15:0] + 16'd1;
   end
 
-  assign lost_clear = run_clear;
-
-  // One past each line's lost sequence, shared by the units
-  logic [39:0]  lost_in_next [LINES];
-
-  assign lost_in_next[0] = lost_in_seq[0] + 40'd1;
-  assign lost_in_next[1] = lost_in_seq[1] + 40'd1;
+  assign queue_a_push_after_loss = |push_mark[0];
+  assign queue_b_push_after_loss = |push_mark[1];
 
   for (genvar unit = 0; unit < NUM_UNITS; unit++) begin : g_lost
     logic         in_run [LINES];
@@ -892,9 +872,17 @@ module seq_arbiter #(
       logic         run_valid;
       logic [39:0]  run_first;
       logic [39:0]  run_next;
+      logic         run_clean;
+      logic         run_marked;
+      logic         after_store;
+      logic [15:0]  store_next;
       logic         lost_here;
+      logic         store_here;
       logic         extend;
+      logic         follows;
       logic         passed;
+      logic         start;
+      logic         mark_stale;
       logic         in_held;
       logic         head_lost;
       /* verilator lint_off UNUSEDSIGNAL */
@@ -902,25 +890,65 @@ module seq_arbiter #(
       logic [39:0]  from_next;
       /* verilator lint_on UNUSEDSIGNAL */
 
-      assign lost_here = lost_in_valid[line] && (lost_in_unit[line] == 3'(unit));
-      assign extend    = run_valid && (lost_in_seq[line] == run_next);
-      assign passed    = !run_valid || !from_next[39];
+      assign lost_here  = lost_valid[line] && (lost_unit[line] == 3'(unit));
+      assign store_here = push_write[line] && (push_unit[line] == 3'(unit));
+      assign extend     = run_valid && (lost_seq[line] == run_next);
+      assign follows    = after_store && (lost_seq[line][15:0] == store_next);
+      assign passed     = !run_valid || !from_next[39];
+      assign start      = !extend && (passed || (follows && run_marked));
 
+      // run_clean: the run began one past the last stored message, and no
+      // message of the unit has been stored since. run_marked: a stored
+      // message carries the run's mark.
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          run_valid   <= 1'b0;
+          run_clean   <= 1'b0;
+          run_marked  <= 1'b0;
+          after_store <= 1'b0;
+        end else if (run_clear[unit]) begin
+          run_valid   <= 1'b0;
+          run_clean   <= 1'b0;
+          run_marked  <= 1'b0;
+          after_store <= 1'b0;
+        end else if (store_here) begin
+          run_clean   <= 1'b0;
+          after_store <= 1'b1;
+          if (push_mark[line][unit])
+            run_marked <= 1'b1;
+        end else if (lost_here) begin
+          after_store <= 1'b0;
+          if (start) begin
+            run_valid  <= 1'b1;
+            run_clean  <= follows;
+            run_marked <= 1'b0;
+          end else if (!extend) begin
+            run_clean  <= 1'b0;
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (lost_here && start)
+          run_first <= lost_seq[line];
+        if (lost_here && (extend || start))
+          run_next <= lost_next[line];
+        if (store_here)
+          store_next <= push_next[line];
+      end
+
+      // Marks of the unit queued before a clear of its runs are not used
+      // until the queue has emptied.
       always_ff @(posedge clk) begin
         if (!rst_n)
-          run_valid <= 1'b0;
+          mark_stale <= 1'b0;
         else if (run_clear[unit])
-          run_valid <= 1'b0;
-        else if (lost_here)
-          run_valid <= 1'b1;
+          mark_stale <= occupied[line] || push_write[line];
+        else if (!occupied[line])
+          mark_stale <= 1'b0;
       end
 
-      always_ff @(posedge clk) begin
-        if (lost_here && !extend && passed)
-          run_first <= lost_in_seq[line];
-        if (lost_here && (extend || passed))
-          run_next <= lost_in_next[line];
-      end
+      assign push_mark[line][unit] = store_here && run_valid && run_clean && !after_store && (push_seq[line][15:0] == run_next[15:0]);
 
       // first <= E < next, with the signs of the 40-bit differences
       assign from_first = expected_seq[unit][39:0] - run_first;
@@ -928,7 +956,7 @@ module seq_arbiter #(
       assign in_held    = run_valid && !from_first[39] && from_next[39];
 
       // Marked head of the unit, ahead of E
-      assign head_lost = head0_valid[line] && head0_onehot[line][unit] && head0_after_loss[line] && mark_valid[line] && verdict_valid[line] && !verdict_skip[line] && !verdict_match[line] && !verdict_behind[line];
+      assign head_lost = head0_valid[line] && head0_onehot[line][unit] && head0_after_loss[line] && !mark_stale && verdict_valid[line] && !verdict_skip[line] && !verdict_match[line] && !verdict_behind[line];
 
       assign in_run[line]  = in_held || head_lost;
       assign next_of[line] = in_held ? run_next : head0_desc[line][62:23];
@@ -937,7 +965,7 @@ module seq_arbiter #(
     assign inside_both = in_run[0] && in_run[1];
     assign next_order  = next_of[0] - next_of[1];
 
-    // Stage 1: membership and the lower run end, both lines' runs holding E
+    // Stage 1: membership and the lower run end, both lines holding E as lost
     always_ff @(posedge clk) begin
       if (!rst_n)
         stage_fresh <= 1'b0;
@@ -1169,6 +1197,6 @@ module seq_arbiter #(
     end
   end
 
-  assign arbiter_busy = lost_in_valid[0] || lost_in_valid[1] || queue_a_occupied || queue_b_occupied || pass_run || search_wanted || declare_valid || declare_second || refresh || gap_valid || hit_valid[0] || hit_valid[1] || candidate_valid[0] || candidate_valid[1] || write_candidate_valid[0] || write_candidate_valid[1];
+  assign arbiter_busy = lost_valid[0] || lost_valid[1] || queue_a_occupied || queue_b_occupied || pass_run || search_wanted || declare_valid || declare_second || refresh || gap_valid || hit_valid[0] || hit_valid[1] || candidate_valid[0] || candidate_valid[1] || write_candidate_valid[0] || write_candidate_valid[1];
 
 endmodule
