@@ -177,6 +177,9 @@ repair_clock_nets
 # up or down (an even count keeps its orientation), and never into an SRAM's
 # halo. Applied to the routed feed_route_7 database, this moved 947 of 1,368
 # buffers and the worst VDD drop read 0.40% (placement only, not routed).
+# A move away from the centre of the buffer's loads costs twice its length
+# more. Without that, a leaf BUFx24 went 12 um further from its flops, and
+# their clock pins read 75.7 ps of slew at TT against 60 (release_build_3).
 proc clock_buffers {block} {
   set buffers {}
   foreach inst [$block getInsts] {
@@ -189,6 +192,25 @@ proc clock_buffers {block} {
     }
   }
   return $buffers
+}
+
+proc load_centre {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {!$count} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 proc macro_keepouts {block} {
@@ -273,6 +295,7 @@ foreach entry $buffers {
   set left  [$box xMin]
   set width [expr {[$box xMax] - $left}]
   set row   [expr {([$box yMin] - [$core yMin]) / $row_height}]
+  set centre [load_centre $inst]
   set best  NULL
   foreach rows {0 -4 4 -8 8} {
     set ymin [expr {[$box yMin] + $rows * $row_height}]
@@ -281,8 +304,8 @@ foreach entry $buffers {
       continue
     }
     for {set shift 0} {$shift <= $clock_max_shift} {incr shift $clock_step} {
-      set cost [expr {$shift + abs($rows) * $row_height * 2}]
-      if {$best ne "NULL" && $cost >= [lindex $best 0]} {
+      set base [expr {$shift + abs($rows) * $row_height * 2}]
+      if {$best ne "NULL" && $base >= [lindex $best 0]} {
         break
       }
       foreach offset [lsort -unique [list $shift [expr {-$shift}]]] {
@@ -290,8 +313,16 @@ foreach entry $buffers {
         set xmax [expr {$xmin + $width}]
         if {[clock_buffer_inside $xmin $ymin $xmax $ymax $core $keepouts] &&
             [clock_buffer_clear [expr {$row + $rows}] $xmin $xmax $taken $clock_gap]} {
-          set best [list $cost $offset $rows]
-          break
+          set cost $base
+          if {[llength $centre]} {
+            lassign $centre centre_x centre_y
+            set before [expr {abs(($left + $width / 2) - $centre_x) + abs(([$box yMin] + $row_height / 2) - $centre_y)}]
+            set after  [expr {abs(($xmin + $width / 2) - $centre_x) + abs(($ymin + $row_height / 2) - $centre_y)}]
+            set cost   [expr {$cost + 2 * max(0, $after - $before)}]
+          }
+          if {$best eq "NULL" || $cost < [lindex $best 0]} {
+            set best [list $cost $offset $rows]
+          }
         }
       }
     }
