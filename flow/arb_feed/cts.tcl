@@ -309,6 +309,78 @@ foreach entry $strays {
 puts "cts: [llength $strays] flops moved off inner tree nets"
 
 # ==============================================================================
+# Far flops
+# ==============================================================================
+
+# The builder's leaf nets in the small gated trees can span a branch: on the
+# layout of 49450da a leaf of line 0's buffer read registers reached flops
+# 73 um from its BUFx24, and with the later spacing moves 36 clock pins read
+# up to 75.7 ps of slew at TT against 60 (release_build_3). The flops of a
+# leaf net that stand over 35 um from its buffer get a sibling leaf buffer of
+# the same cell, on the same parent net, at their centre, so that they keep
+# their enable and their depth. The leaf balance below sees it as one more
+# leaf.
+set far_limit   [expr {35 * $micron}]
+set split_count 0
+set split_flops 0
+set split_worst 0
+foreach net [$block getNets] {
+  set driver NULL
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+        lappend far $iterm
+      }
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $far]}]
+  set centre_y [expr {$sum_y / [llength $far]}]
+  set sibling [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
+  set sibling_net [odb::dbNet_create $block clknet_split_$split_count]
+  $sibling_net setSigType CLOCK
+  $sibling setLocation $centre_x $centre_y
+  $sibling setPlacementStatus PLACED
+  [$sibling findITerm A] connect $parent
+  [$sibling findITerm Y] connect $sibling_net
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    set split_worst [expr {max($split_worst, abs($x - $centre_x) + abs($y - $centre_y))}]
+    $iterm disconnect
+    $iterm connect $sibling_net
+  }
+  incr split_count
+  incr split_flops [llength $far]
+}
+puts [format "cts: %d sibling leaf buffers for %d far flops, farthest %.1f um from its buffer" \
+  $split_count $split_flops [expr {$split_worst / double($micron)}]]
+
+# ==============================================================================
 # Ungated registers
 # ==============================================================================
 
