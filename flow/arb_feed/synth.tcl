@@ -6,6 +6,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays
+# Unpacked register arrays become flops word by word before synthesis. Its
+# memory passes would join two words into one wide word or pull a register
+# into a read port, and leave flops named after word 0 or numbered, which
+# the rtl check can only match by behaviour.
+yosys proc
+memory -nowiden -nordff
+
 # Coarse and fine synthesis
 set synth_args [list -top $::env(DESIGN_NAME) -flatten -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

@@ -501,7 +501,6 @@ module line_parser #(
       write_odd_valid  <= 1'b0;
       push_valid       <= 1'b0;
       count_message    <= 1'b0;
-      count_overflow   <= 1'b0;
       lost_valid       <= 1'b0;
     end else begin
       if (s1_block_start)
@@ -514,7 +513,6 @@ module line_parser #(
       write_odd_valid  <= addr0[0] ? write0 : write1;
       push_valid       <= final_ok;
       count_message    <= commit;
-      count_overflow   <= (push_valid && !push_ready) || (s1_tail_final && !final_ok);
       lost_valid       <= (push_valid && !push_ready) || (s1_tail_final && !final_ok);
     end
   end
@@ -544,6 +542,11 @@ module line_parser #(
       write_ptr_after <= base_after;
     end
   end
+
+  // The overflow count reads the loss flop. A twin flop with the same next
+  // state would be merged by synthesis, and the rtl check would then have to
+  // match it by behaviour.
+  assign count_overflow = lost_valid;
 
   assign write_pointer = write_ptr;
   assign busy          = in_valid || s1_valid || write_even_valid || write_odd_valid || push_valid || lost_valid;
