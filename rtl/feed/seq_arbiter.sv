@@ -1158,14 +1158,16 @@ module seq_arbiter #(
   always_ff @(posedge clk) begin
     if (declare_start) begin
       declare_onehot <= lowest;
-      declare_index  <= encode({{(8-NUM_UNITS){1'b0}}, lowest});
       declare_jump   <= 1'b0;
     end else if (jump_start) begin
       declare_onehot <= jump_lowest;
-      declare_index  <= encode({{(8-NUM_UNITS){1'b0}}, jump_lowest});
       declare_jump   <= 1'b1;
     end
   end
+
+  // The index is encoded from the one-hot register. A register of its own
+  // would copy one-hot bits, and synthesis would merge the two.
+  assign declare_index = encode({{(8-NUM_UNITS){1'b0}}, declare_onehot});
 
   always_ff @(posedge clk) begin
     if (declare_valid)
@@ -1193,9 +1195,10 @@ module seq_arbiter #(
       gap_seq           <= gap_base[47:0];
       gap_count         <= (gap_distance > 40'd2047) ? 11'd2047 : gap_distance[10:0];
       gap_skipped       <= gap_distance[31:0];
-      gap_declared_unit <= declare_index;
     end
   end
+
+  assign gap_declared_unit = gap_unit;
 
   assign arbiter_busy = lost_valid[0] || lost_valid[1] || queue_a_occupied || queue_b_occupied || pass_run || search_wanted || declare_valid || declare_second || refresh || gap_valid || hit_valid[0] || hit_valid[1] || candidate_valid[0] || candidate_valid[1] || write_candidate_valid[0] || write_candidate_valid[1];
 
