@@ -10,6 +10,8 @@ Rows C1 to C29 are faults that the passes through layout and sign-off
 showed, each taken from a run record or a sign-off report. Rows C30 to C32
 are faults of the release 1.0 RTL, each shown with the input that fails it.
 Rows C33 to C36 are faults that the layouts of the repaired RTL showed.
+Row C37 is a fault of that repair, and rows C38 to C41 are faults that
+its layouts and the own checks showed.
 Severity is S (serious) or M (minor).
 
 1. Findings
@@ -75,10 +77,10 @@ is a run of the top-level testbench.
        a slave ready or valid that is not low once the reset has taken
        effect and any of 20 control outputs that is unknown from the
        release on (``make xprop-rtl``, and ``make xprop-feed-netlist`` with
-       the routed partition netlist). On the repaired RTL every control
-       output is known and the slave's outputs are low in all 20 reset
-       samples, and the check fails only its read of ``GAP_TIMEOUT``,
-       whose expected reset value is the former 4,096 (``xprop_27``)
+       the routed partition netlist). On the repaired RTL and the routed
+       netlists of ``release_build_3`` every control output is known, the
+       slave's outputs are low in all 20 reset samples, and
+       ``GAP_TIMEOUT`` reads 1,024 (``xprop_29``)
    * - 7
      - The AXI4-Lite reset is sampled by a stopped clock, and a late
        response is returned to the next read.
@@ -632,3 +634,65 @@ pending list that holds its latest figure.
      - The top's tree stage places a fixed repeater half way down the
        channel.
      - output hold in the top's sign-off (``top_signoff_16``)
+   * - C37
+     - With ``GAP_TIMEOUT`` at 1,024 and one message missing on both lines
+       at half the line rate, as the eighth of its packet, each line kept
+       one run of sequences lost for space and dropped a later loss until
+       E had passed that run. As the queues freed one entry at a time, a
+       line stored one message and lost the next, and each such loss cost
+       a full timeout while both queues filled again (``lost_runs_old_4``:
+       1,540 more messages lost on line A after the first wait).
+     - S
+     - A stored message that closes a run which began right after the
+       unit's previous stored message carries a loss mark in its queue
+       word. A loss one past a marked store starts a new run whatever E,
+       and a marked head ahead of E shows E as lost on that line.
+     - ``test=recovery`` (``lost_runs``) and ``test=gaps`` (``true_gaps``,
+       both rounds of the kept run), in ``so_top_fn3`` and
+       ``so_feed_fn3``
+   * - C38
+     - The partition's timing views were written with an ideal edge at
+       the clock port. Their scalar arcs then read the hold of
+       ``u_feed3``'s line inputs 15.9 ps better than flat timing, and flat
+       hold at FF missed by 6.7 ps on 16 endpoints (``metrics19``).
+     - S
+     - Each corner's view is written with the latest clock slew that the
+       top's trunk brings to a partition clock pin (33, 28 and 26 ps at
+       SS, TT and FF).
+     - flat timing in ``make metrics`` (``metrics20``: the line inputs
+       pass, while outputs of ``u_feed2`` miss by 10.8 ps at SS)
+   * - C39
+     - The slave's flops beside the clock divider took ``axil_clk`` about
+       100 ps before the request registers behind their gate (spread
+       101.9 ps at SS against 100, ``metrics19``).
+     - M
+     - The top's tree stage puts delay buffers on the early ``axil_clk``
+       branches, aimed at the latest flop.
+     - clock spread in ``make metrics`` (``metrics20``: 17.8 ps at SS)
+   * - C40
+     - A leaf net of a small gated tree in the partition reached flops
+       73 um from its BUFx24, and the clock buffer spacing moved that
+       buffer 12 um further away. 36 clock pins read up to 75.7 ps of slew
+       at TT against 60 (``feed_signoff_15``).
+     - S
+     - Flops over 35 um from their leaf buffer get a sibling leaf buffer
+       on the same parent net, and a spacing move away from a buffer's
+       loads costs twice its length more.
+     - the clocks check of the partition's sign-off (``release_build_4``:
+       66.62 ps on 13 pins, still missed, with the port registers'
+       spread at 52.8 ps against 50)
+   * - C41
+     - Both parsers' ``lost_valid`` flops, which the arbiter reads
+       directly, were merged with their twin ``count_overflow`` flops, and
+       synthesis's memory passes joined pairs of array words into one wide
+       word. The register check could pair 828 registers by name only by
+       behaviour, and in a loaded sign-off run it failed on 1,145
+       registers (``feed_signoff_15``), while the same database passes
+       when the check runs alone.
+     - M
+     - Synthesis maps register arrays to flops word by word,
+       ``count_overflow`` reads the ``lost_valid`` flop, and the arbiter
+       takes ``declare_index`` and ``gap_declared_unit`` from the
+       registers that they copied.
+     - the rtl check of the partition's sign-off (``rtl_names_1``, on a
+       floorplan database)

@@ -11,14 +11,15 @@ and flat timing needs its netlist and SPEF. The ports, formats and registers
 are given in the Cataract-ARB interface specification, and the floorplan,
 clocking and budgets are derived in the Cataract-ARB design plan.
 
-The repaired design is signed off at both levels: the partition by
-``feed_signoff_13`` on ``feed_route_11``, the top by ``top_signoff_16`` on
-``top_route_19``. Release 1.0, whose RTL holds three faults repaired since
-(see 'Known limitations'), was signed off by ``feed_signoff_10`` on
-``feed_route_8`` and ``top_signoff_12`` on ``top_route_16``, and with the
-release bars in ``release_build_2`` (Cataract-ARB release notes, 'Release
-1.0'). Figures below are those of the repaired design's runs and name the
-run that gave them, as listed in Cataract-ARB runs.
+The repaired design is not signed off (see 'Known limitations'). Release
+1.0, whose RTL holds three faults repaired since, was signed off by
+``feed_signoff_10`` on ``feed_route_8`` and ``top_signoff_12`` on
+``top_route_16``, and with the release bars in ``release_build_2``
+(Cataract-ARB release notes, 'Release 1.0'). Figures below name the run
+that gave them, as listed in Cataract-ARB runs. Most come from the first
+layouts of the repaired RTL (``feed_route_11`` and ``top_route_19``, before
+the loss marks), and those of the latest rebuild (``release_build_3``) are
+given in 'Known limitations'.
 Every SRAM has a typical timing view only, so timing figures that rest on it
 are estimates.
 
@@ -526,30 +527,34 @@ chip level the following remain:
 10. Known limitations
 ===============================================================================
 
-The signed-off macro is the repaired design (``feed_signoff_13``,
-``top_signoff_16``). Release 1.0, also signed off, holds three faults that
-were repaired after it (release notes, 'After release 1.0'): the AXI4-Lite
-slave's readies and valids at power-up, a response dropped by a core reset
-alone, and the loss after a true gap under moderate load. The items below
-are those of the repaired design.
+The repaired design is not signed off, and no hand-off set of it is
+released. Release 1.0, signed off, holds three faults that were repaired
+after it (release notes, 'After release 1.0'): the AXI4-Lite slave's
+readies and valids at power-up, a response dropped by a core reset alone,
+and the loss after a true gap under moderate load. The last rebuild of the
+repaired design, ``release_build_3`` at 49450da, failed the partition's
+sign-off, and the flow and the RTL's register names have been changed
+since. The items below are those of that rebuild.
 
 =================================  ============================================  ==================
 Item                               Figure                                        Run
 =================================  ============================================  ==================
-flat hold across both levels, FF   -6.7 ps on 16 line inputs of ``u_feed3``,     ``metrics19``
-                                   from the top's line-station flops; setup
-                                   and hold at SS pass flat
-``axil_clk`` spread                101.9 ps at SS against 100 ps                 ``metrics19``
-partition hold, FF                 +0.002 ps at ``line_a_tkeep[3]``, the least   ``feed_signoff_13``
-                                   margin of either level's sign-off
-top hold, FF                       +3.84 ps                                      ``top_signoff_16``
-four-state reset check             one finding: its constant expects the         ``xprop_28``
-                                   former ``GAP_TIMEOUT`` reset value 4,096
+partition clock-pin slew, TT       75.69 ps on 36 pins against 60 ps             ``feed_signoff_15``
+partition register check           failed on 1,145 registers in the full run,    ``feed_signoff_15``
+                                   passes on the same database run alone
+flat hold across both levels       -10.8 ps at SS on 47 endpoints, -3.8 ps at   ``metrics20``
+                                   FF on 11, ``u_feed2`` egress outputs into
+                                   egress 2's partition station
+``clk`` spread, both levels        93.4 ps at SS against 100 ps                  ``metrics20``
+partition hold, FF                 +7.07 ps                                      ``feed_signoff_15``
+top hold, FF                       +6.07 ps                                      ``top_signoff_17``
+top setup, SS                      +3.92 ps                                      ``top_signoff_17``
 partition views                    optimistic by up to 43.3 ps (setup, SS) and   ``view_error_2``
                                    25.3 ps (hold, FF) against the routed
                                    partition of release 1.0; not measured
-                                   again on ``feed_route_11``
-partition hold buffers             3,613, against a goal of well under 3,000     ``feed_route_11``
+                                   again since
+partition die at the floorplan     25,887 um2 against 25,900 at the current      ``make feed-floorplan``
+                                   commit
 =================================  ============================================  ==================
 
 The hand-off set itself has these limits:

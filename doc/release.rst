@@ -5,9 +5,9 @@ Cataract-ARB release notes
 After release 1.0
 ===============================================================================
 
-Three faults of the release 1.0 RTL were repaired, each with a test that
-fails on the release and passes on the repair (design review table, rows
-C30 to C32):
+Three faults of the release 1.0 RTL were repaired, and a fault of that
+repair after it, each with a test that fails on the RTL before its repair
+and passes after it (design review table, rows C30 to C32 and C37):
 
 * At power-up the AXI4-Lite slave's readies and valids could show their
   power-up values through the reset and at the first ``axil_clk_out`` edge
@@ -15,25 +15,19 @@ C30 to C32):
 * A response offered when a core reset alone arrived was dropped and
   offered again as SLVERR. It now stays offered until it is taken.
 * One true gap under moderate load lost about a third of a feed's messages
-  while the load lasted. ``GAP_TIMEOUT`` now resets to 1,024, and a run of
-  messages lost for space on both lines is skipped at once.
+  while the load lasted. ``GAP_TIMEOUT`` now resets to 1,024. Each line
+  records a run of sequences lost for space and marks a stored message
+  that closes a run begun right after the unit's previous stored message,
+  so that a unit skips what both lines lost without waiting for the timer
+  (interface specification, 'Gaps', gives the rule and its limits).
 
-Both levels of the repaired design are laid out again and signed off:
-the partition ``feed_route_11`` by ``feed_signoff_13`` (SIGNOFF PASS, 27
-checks pass) and the top ``top_route_19`` by ``top_signoff_16`` (SIGNOFF
-PASS, 28 checks pass, ``levels`` among them). The partition's die is
-25,808 um2 and the top's 138,787 um2, within their outlines, and static
-drop is 0.421% in the partition and 2.233% at the top. Four faults that
-the first layouts of the repaired RTL showed were mended in the RTL's
-register declarations, the floorplan, the partition's grid and the top's
-tree (design review table, rows C33 to C36), with no change of function.
-
-Still open, each in ``signoff/pending`` with its figure: flat hold across
-both levels at FF misses by 6.7 ps on 16 partition line inputs, the
-``axil_clk`` spread is 101.9 ps at SS against 100, and the four-state
-check fails only on its constant for the former reset value of
-``GAP_TIMEOUT``. The other own checks pass on the same databases, idle
-power among them (12.25% at SS). No release is made of the repaired RTL.
+The repaired design is not signed off, and no release is made of it. Its
+last rebuild from an empty build folder, ``make signoff`` at 49450da
+(``release_build_3``), gave SIGNOFF FAIL for the partition on its
+clock-pin slew (75.7 ps at TT against 60) and its register check, and for
+the top on the partition's verdict alone. The flow and the RTL's register
+names have been changed since to mend both (rows C40 and C41), and no
+layout has yet been built at the current commit.
 
 Release 1.0
 ===============================================================================

@@ -10,7 +10,8 @@ all.
 
 ![Routed top](runs/arb_top_routed.png)
 
-The routed top of `top_route_16` (commit d47878d): the four partitions in two rows, the spine
+The routed top of `top_route_20` (commit 49450da, `release_build_3`): the four
+partitions in two rows, the spine
 between them with the line stations at the west edge, the staging FIFO SRAMs
 and the host merge in the east strip, the plain channel between the north
 partitions, and the channel between the south partitions, whose rows hold
@@ -24,39 +25,43 @@ hold) with 5% derates. Every SRAM has a typical view only, timed with a 10%
 derate, so figures that rest on it are estimates. Each run is listed in
 `runs/runs.rst` with the commit of the sources it read.
 
-The RTL was repaired after release 1.0 (see 'Status'). Both levels of the
-repaired design are signed off; their figures are given first.
+The RTL was repaired after release 1.0 (see 'Status'). The repaired design
+is not signed off. Its function is measured at the current RTL, and its
+layout figures come from `release_build_3`, one `make signoff` run from an
+empty build folder at 49450da, whose RTL differs from the current one only
+in register names. Misses are marked.
 
 | Target | Limit | Measured on the repaired RTL | Run and commit |
 |---|---|---|---|
-| messages resolved per cycle, workload | at least 0.95 | 0.9836 | bench `test=workload` in `feed_signoff_13` and `top_signoff_16` |
-| keep-up ratio (resolved over offered) | at least 0.999 | 1.000 | `top_signoff_16` |
-| latency, last line word to first host word | 22 cycles | 12 cycles | same, and `metrics19` |
+| messages resolved per cycle, workload | at least 0.95 | 0.9836 | bench `test=workload` in `so_top_fn3` and `so_feed_fn3`, 8e7548c |
+| keep-up ratio (resolved over offered) | at least 0.999 | 1.000 | same |
+| latency, last line word to first host word | 22 cycles | 12 cycles | same |
 | one true gap at 18% of the line rate | the missing message alone | none lost, one gap event of count 1 | bench `test=gaps` (`true_gaps`), same |
-| line and branch coverage | at least 90% | 99.89% and 99.35% (partition), 99.16% and 98.61% (top) | `feed_signoff_13`, `top_signoff_16` |
+| one true gap at half and at 70% of the line rate | the loss of the first wait alone | losses and gap events stop after the first wait, at every position of the missing message | bench `test=recovery` (`lost_runs`), same |
+| line and branch coverage | at least 90% | 99.89% and 99.37% (partition), 99.17% and 98.64% (top) | `so_feed_fn3`, `so_top_fn3` |
 | mutants caught | 26 of 30 | 26 of 30 and 19 of 20 in control logic (partition), 27 of 30 and 18 of 20 (top) | same |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, seven not applicable | `feed_signoff_13` on `feed_route_11`, af1890f (layout from a5bfb48), again in `feed_signoff_14` at 2b84caa |
-| partition setup and hold, routed | WNS at least 0 | +12.96 ps (setup, SS), +0.002 ps (hold, FF) | `feed_signoff_13` |
-| partition die | at most 25,900 um2 | 25,808 um2 (160.65 x 160.65 um) | `feed_signoff_13` |
-| partition cells | 92,000 ceiling (46,000 planned) | 44,705 counted by the size check, with 3,613 hold buffers and 891 fanout buffers from the repair stages | `feed_signoff_13`, `feed_route_11` |
-| partition clock-pin slew | at most 60 ps at TT | 52.25 ps | `feed_signoff_13` |
-| IR drop, partition | at most 0.5% | 0.421% on VDD, 0.354% on VSS | `feed_signoff_13` |
-| partition utilization | 54% at the start | 54.03% at the start, 63.96% as built | `metrics19` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, levels on the partition's PASS; six not applicable | `top_signoff_16` on `top_route_19`, 126baa3 (tree stage from 2b84caa) |
-| top setup and hold, routed | WNS at least 0 | +10.5 ps (setup, SS), +3.84 ps (hold, FF), +9.0 ps (output hold, FF) | `top_signoff_16` |
-| top die | at most 139,500 um2 | 138,787 um2 (374.38 x 370.71 um) | `top_signoff_16` |
-| top's own cells | 38,000 ceiling (19,000 planned) | 19,045 in synthesis, 34,760 routed | `top_signoff_16` |
-| top clock-pin slew | at most 60 ps at TT | 45.71 ps | `top_signoff_16` |
-| IR drop, top | at most 2.5% | 2.046% on VDD, 2.233% on VSS | `top_signoff_16` |
-| IR drop, both levels | 3% together | 2.233% + 0.421% = 2.655% | `metrics19` |
-| power, workload | | 55.87 mW (partition), 283.3 mW (both levels), TT | `feed_signoff_13`, `top_signoff_16` |
-| clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 579.4 ps (clk) and 567.2 ps (axil_clk) at SS, flat | `metrics19` |
-| clock spread across both levels | at most 100 ps | clk 90.7 ps (SS) and 85.2 ps (FF); axil_clk 101.9 ps (SS, missed) and 58.9 ps (FF) | `metrics19` |
-| flat setup and hold across both levels | WNS at least 0 | setup +6.5 ps (SS); hold +5.1 ps (SS), -6.7 ps (FF, missed on 16 line inputs of `u_feed3`), in both modes | `metrics19` |
-| idle power against full load | at most 15% at SS | 12.25% at SS (11.990 mW against 97.900 mW), 4.75% at TT | `idle_power_7` on `top_route_19` with `feed_route_11` |
-| flops behind clock gates | at least 90% | 99.96% (partition), 93.15% (top) | `metrics19` |
-| SLVT share | at most 28% at each level | 6.90% (partition), 0.00% (top) | `metrics19` |
-| no control output unknown after reset (four-state) | none | none on the RTL and on the routed netlists, and the slave's readies and valids low in every reset sample; the check fails on its read of `GAP_TIMEOUT`, whose expected reset value is the former 4,096 | `xprop_28` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL (missed): 25 checks pass, clock-pin slew and the register check fail | `feed_signoff_15` on `feed_route_12`, 49450da |
+| partition setup and hold, routed | WNS at least 0 | +12.08 ps (setup, SS), +7.07 ps (hold, FF) | `feed_signoff_15` |
+| partition die | at most 25,900 um2 | 25,808 um2 (160.65 x 160.65 um); 25,887 um2 at the floorplan of 8e7548c | `feed_signoff_15`; `make feed-floorplan` at 8e7548c |
+| partition cells | 92,000 ceiling (46,000 planned) | 44,212 counted by the size check | `feed_signoff_15` |
+| partition clock-pin slew | at most 60 ps at TT | 75.69 ps on 36 pins (missed) | `feed_signoff_15` |
+| IR drop, partition | at most 0.5% | 0.417% | `feed_signoff_15` |
+| partition utilization | 54% at the start | 63.99% as built | `feed_signoff_15` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `levels` alone, the partition's verdict (missed): 28 checks pass | `top_signoff_17` on `top_route_20`, 49450da |
+| top setup and hold, routed | WNS at least 0 | +3.92 ps (setup, SS), +6.07 ps (hold, FF), +5.35 ps (hold, SS) | `top_signoff_17` |
+| top die | at most 139,500 um2 | 138,787 um2 (374.38 x 370.71 um) | `top_signoff_17` |
+| top's own cells | 38,000 ceiling (19,000 planned) | 19,045 in synthesis, 35,044 routed | `top_signoff_17` |
+| top clock-pin slew | at most 60 ps at TT | 38.33 ps | `top_signoff_17` |
+| IR drop, top | at most 2.5% | 2.048% on VDD, 2.235% on VSS | `top_signoff_17` |
+| power, workload | | 55.92 mW (partition), 283.69 mW (both levels), TT | `feed_signoff_15`, `top_signoff_17` |
+| clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 576.4 ps (clk) and 551.5 ps (axil_clk) at SS, flat | `metrics20` |
+| clock spread across both levels | at most 100 ps | clk 93.4 ps (SS) and 74.5 ps (FF); axil_clk 17.8 ps (SS) and 10.1 ps (FF) | `metrics20` |
+| flat setup and hold across both levels | WNS at least 0 | setup +12.1 ps (SS); hold -10.8 ps (SS, 47 endpoints) and -3.8 ps (FF, 11 endpoints), missed, on outputs of `u_feed2` into its partition station, in both modes | `metrics20` |
+| IR drop, both levels | 3% together | 2.235% + 0.417% = 2.652% | `metrics20` |
+| idle power against full load | at most 15% at SS | 12.71% at SS (12.520 mW against 98.500 mW), 4.83% at TT | `idle_power_8` |
+| flops behind clock gates | at least 90% | 99.96% (partition), 93.15% (top) | `metrics20` |
+| SLVT share | at most 28% at each level | 9.21% (partition), 0.00% (top) | `metrics20` |
+| no control output unknown after reset (four-state) | none | none on the RTL and on the routed netlists; the slave's readies and valids low in every reset sample, `GAP_TIMEOUT` read as 1,024 | `xprop_29` |
 
 The figures of release 1.0 (commit 9c3c2f2), the last design signed off,
 follow.
@@ -94,37 +99,61 @@ follow.
 
 ## Status
 
-Three faults of the release 1.0 RTL were repaired after it (record
-`rtl_repair_1`, design review rows C30 to C32). The AXI4-Lite slave's
-readies, valids and `axil_irq` are now forced low in reset from gate
-registers on `clk`, whose two-cycle paths to the outputs `make proof-gates`
-proves; a response offered when a core reset alone arrives stays offered
-until it is taken; and `GAP_TIMEOUT` resets to 1,024, while each line
-records its run of sequences lost for space, so that a unit skips a run lost
-on both lines at once. Each fault has a test that fails on release 1.0 and
-passes on the repair.
+Three faults of the release 1.0 RTL were repaired after it, and a fault of
+that repair after that (records `rtl_repair_1` and `lost_marks_1`, design
+review rows C30 to C32 and C37). The AXI4-Lite slave's readies, valids and
+`axil_irq` are forced low in reset from gate registers on `clk`, whose
+two-cycle paths to the outputs `make proof-gates` proves. A response
+offered when a core reset alone arrives stays offered until it is taken.
+`GAP_TIMEOUT` resets to 1,024, and each line records a run of sequences
+lost for space and marks a stored message that closes a run begun right
+after the unit's previous stored message, so that a unit skips what both
+lines lost without waiting for the timer (interface specification,
+'Gaps'). Each fault has a test that fails on the RTL before its repair and
+passes after it.
 
-Both levels of the repaired design are signed off (record `feed_route_11`).
-The partition `feed_route_11` was built from an empty build folder at
-a5bfb48, with its ECO stage run again at af1890f, and `feed_signoff_13`
-gives SIGNOFF PASS with 27 checks passing. The top `top_route_19` was built
-on it by `make signoff SIGNOFF_FLAGS=--record` at 2b84caa, with its final
-stage run again at 126baa3, and `top_signoff_16` gives SIGNOFF PASS with 28
-checks passing, `levels` among them. Four faults that the first layouts of
-the repaired RTL showed are mended (design review rows C33 to C36, record
-`feed_route_11`): the lost-run input registers are packed arrays, so that
-synthesis keeps a flop named after each bit and the rtl check passes; the
-floorplan sizes the core after removing the synthesis buffers, so the die
-meets its outline at the specified 54%; each SRAM edge facing rows gets a
-strap pair at the rail ends (drop 0.421% in `feed_signoff_13` and 2.233% in
-`top_signoff_16`); and the top's tree places a repeater on the forwarded
-clock, which the AXI4-Lite output hold needs. The top's tree also gives far
-flops without a nearer leaf a sibling leaf buffer (clock-pin slew 45.7 ps
-in `top_signoff_16`). The own checks on the same databases pass but for
-flat hold at FF (-6.7 ps on 16 line inputs of `u_feed3`) and the
-`axil_clk` spread (101.9 ps at SS, both `metrics19`), which stand in
-`signoff/pending` with the four-state check's locked constant (see 'Open
-items'). No release is made of the repaired RTL.
+The repaired design is not signed off. The statement of work calls it
+signed off only when one `make signoff` run from a clean checkout gives
+SIGNOFF PASS at both levels and every own check passes. The last such run,
+`release_build_3` (`make signoff SIGNOFF_FLAGS=--record` at 49450da, from
+an empty build folder, 21:56 to 02:56 UTC), failed at the partition:
+
+- `feed_signoff_15`: the clock-pin slew at TT is 75.69 ps on 36 pins
+  against 60. Three leaf nets of small gated trees reached flops up to 73
+  um from their buffer, and the clock buffer spacing moved two of those
+  buffers further away (design review row C40).
+- `feed_signoff_15`: the register check (`rtl`) failed on 1,145 registers.
+  The same final database passes that check run alone (all items, 391 s),
+  and it most likely ran out of its search time in the loaded run, since
+  828 registers could be paired only by behaviour (row C41).
+- `top_signoff_17` passed 28 checks and failed `levels` alone, on the
+  partition's verdict.
+
+The own checks on the same databases (`metrics20`, `idle_power_8`,
+`xprop_29`) pass but for flat hold across both levels, which misses by
+10.8 ps at SS on 47 endpoints and by 3.8 ps at FF on 11, all from
+`u_feed2`'s egress outputs into the top's partition station of egress 2.
+The top's own sign-off, which reads the partition's views, passes those
+paths. The views are now written at the top's clock slew, which took the
+former flat miss at `u_feed3`'s line inputs away, and the `axil_clk`
+spread is 17.8 ps at SS against 101.9 before (design review rows C38 and
+C39). The four-state check passes on the RTL and the routed netlists.
+
+A partition built at c6ecf57 (`release_build_4`, stopped after the
+partition's sign-off) shows the tree changes short of the limit: the
+clock-pin slew fell to 66.62 ps on 13 pins, and the port registers of
+`clk` then spread 52.8 ps at SS against 50.
+
+Since that run, the partition's tree gives flops over 35 um from their
+leaf buffer a sibling leaf buffer and its clock buffer spacing weighs the
+distance to a buffer's loads (c6ecf57, 490447e). On the placement of
+`release_build_3` the tree stage then left no leaf net beyond 35 um.
+Synthesis maps register arrays to flops word by word and the RTL drops
+three twin registers (b52f468, 8e7548c), after which the register check
+pairs all but 150 registers by name and passes on a floorplan database in
+324 s. The function checks pass at 8e7548c. No layout has been built at
+the current commit: the next `make signoff` from a clean checkout decides
+the sign-off.
 
 Release 1.0 is made at commit 9c3c2f2 (release notes, 'Release 1.0'). Both
 levels are signed off with the release bars in `release_build_2`, `make
@@ -150,21 +179,25 @@ The partition has a designed clock tree, scan chains stitched by clock
 leaf, a fanout bound of 32, a strap pair at each rail end beside an SRAM,
 and a repair stage that bypasses the tree's delay buffers while the flops
 below them arrive more than 12 ps after the mean and then holds the tree's
-BUFx24 clock buffers 2.5 um apart. In `feed_route_11` its static drop is
-0.421% on VDD and 0.354% on VSS, and its port registers arrive within
-36.4 ps of the flops' mean at SS. The ECO stage reads the SDC on the
-extracted parasitics, mends the last hold misses by threshold swaps, and
-takes a flop that launches a hold miss one threshold slower where its
-output keeps 20 ps of setup.
+BUFx24 clock buffers 2.5 um apart. Flops over 35 um from their leaf buffer
+get a sibling leaf buffer, and the spacing weighs the distance to a
+buffer's loads (both added after `release_build_3`). In `feed_route_12` its
+static drop is 0.417% and its port registers arrive within 45.5 ps of the
+flops' mean at SS. The ECO stage reads the SDC on the extracted
+parasitics, mends the last hold misses by threshold swaps, and takes a
+flop that launches a hold miss one threshold slower where its output keeps
+20 ps of setup. Its timing views are written one corner a session, each at
+the latest clock slew that the top's trunk brings to a partition clock pin.
 
 The top's tree places the forwarded clock's repeater, moves far flops to a
-nearer leaf of their branch or gives them a sibling leaf buffer, and
-balances the top's flops against the partitions' views. Its ECO repairs
-setup at SS, hold at FF and SS and in shift, and slew at SS and FF in two
-rounds with a full route after each, and its route fix stage, whose list is
-empty, routes listed nets again alone. In `top_route_19` every chain of
-both levels flushes and the hand-off set of both levels reads back (`make
-scan-checks`, `make handoff handoff-check`).
+nearer leaf of their branch or gives them a sibling leaf buffer, puts delay
+buffers on the early `axil_clk` branches, and balances the top's flops
+against the partitions' views. Its ECO repairs setup at SS, hold at FF and
+SS and in shift, and slew at SS and FF in two rounds with a full route
+after each, and its route fix stage, whose list is empty, routes listed
+nets again alone. In `top_route_20` every chain of both levels flushes and
+the hand-off set of both levels reads back (`make scan-checks`, `make
+handoff handoff-check`, `release_build_3`).
 
 Release 1.0's last top build is `top_route_16` on `feed_route_8`
 (`top_signoff_12`, 29 checks passing at checkout 91eb11d; own checks
@@ -215,27 +248,35 @@ input by `make metrics-selftest` and the `-broken` targets.
 
 ## Open items
 
-Both levels of the repaired RTL are signed off (see 'Status'). What
-`signoff/pending` still lists, and what is open or close to its limit:
+The repaired design is not signed off (see 'Status'). What is open, and
+what is close to its limit:
 
-- The four-state check (`make xprop-rtl`, `make xprop-netlist`) fails on one
-  finding only, its read of feed 0 `GAP_TIMEOUT`, which returns the new
-  reset value 0x400 where the check's constant is 4,096 (`xprop_28`, on
-  the RTL and the routed netlists of `top_route_19` and `feed_route_11`). Every
-  control output is known from the release, and the slave's readies and
-  valids are low in every reset sample. The constant is the check's own
-  and cannot be changed here.
-- The partition's hold at FF passes by 0.002 ps at the line input
-  `line_a_tkeep[3]` (`feed_signoff_13`), the least margin of either level.
-- Flat hold across both levels misses at FF by 6.7 ps on 16 endpoints in
-  both modes (`metrics19`): the top's line-station flops feed line A's
-  input registers of `u_feed3`, whose clock arrives 121.6 ps later at FF.
-  The partition alone passes those inputs by 0.002 ps, and the top's ECO
-  times them through the partition's views, which read them as met. Hold
-  at SS and setup at both corners pass flat.
-- The `axil_clk` spread across its sinks is 101.9 ps at SS against 100
-  (`metrics19`), from the slave's state register to `request_addr[4]`;
-  58.9 ps at FF. The `clk` spread passes (90.7 ps at SS).
+- No layout has been built at the current commit. The flow changes for the
+  partition's clock-pin slew were run to the tree stage only, and the
+  changed register names to the floorplan only, and the next `make
+  signoff` from a clean checkout decides both.
+- The register check's behaviour matching is bounded in time, and a loaded
+  machine can end it before it has paired every register. 150 registers
+  still need it at the current commit: queue heads named after a port
+  whose low bits the RTL leaves unused, the session word named after the
+  parser's copy, and small groups in the parsers and the arbiter.
+- Flat hold across both levels misses on `u_feed2`'s egress outputs into
+  the top's partition station (-10.8 ps at SS, -3.8 ps at FF,
+  `metrics20`), which the top's sign-off passes through the views.
+- The partition's clock-pin slew and the spread of its port registers
+  are not yet met by the tree changes (`release_build_4`: 66.62 ps at TT
+  against 60, 52.8 ps at SS against 50).
+- The partition's die at the floorplan of the current commit is 25,887
+  um2 against 25,900.
+- The loss marks compare bits 15:0 of sequences, so a line that skips
+  exactly a multiple of 65,536 sequences next to a run could mark a
+  message wrongly. Marks queued before a load of E or a disable of their
+  unit are not used until that queue has been empty, and a run that did
+  not begin one past a stored message is known only while it stays in
+  the register (record `lost_marks_1`).
+- The eighth position of the missing message fails on the first repair
+  (aaa91dc) with line B 8 cycles behind, and not with 9, in this
+  testbench. The case file holds both lags (record `lost_marks_1`).
 
 Beside these, what remains open or close to its limit from earlier builds:
 
@@ -245,8 +286,8 @@ Beside these, what remains open or close to its limit from earlier builds:
   now stay where the builder put them and the tree stage's hold repair may
   use 30% of the cells, which met hold at that stage with 7,672 buffers. A
   tree with repeated upper levels, which would need far fewer, is not built.
-- The `clk` spread across both levels passes at 90.7 ps at SS
-  (`metrics19`), with little room: the partition's own sinks spread over
+- The `clk` spread across both levels passes at 93.4 ps at SS
+  (`metrics20`), with little room: the partition's own sinks spread over
   about 100 ps at SS in its slow view (its SRAM clocks led on purpose), and
   the top's flops fit inside that span only since the far-sink rule took
   the long leaf wires off the latest of them.
@@ -264,8 +305,9 @@ Beside these, what remains open or close to its limit from earlier builds:
   setup share by clock uncertainty at the partitions' clock pins, the
   ECO's hold sessions count the core inputs' minimum delay 12 ps early,
   and the second round's slow hold sessions repair to 20 ps, which covers
-  the partition outputs' hold error. Flat hold at FF now misses on
-  partition inputs (see above). The views themselves are not corrected.
+  the partition outputs' hold error. Flat hold now misses on partition
+  outputs (see above). The views are written at the top's clock slew,
+  and their derates are not corrected.
 - The partition holds 3,613 hold buffers from its repair stages
   (`feed_route_11`; 3,457 in `feed_route_8`, 13,528 before chains were
   stitched by clock leaf). The goal of well under 3,000 is not met.
@@ -280,32 +322,27 @@ Beside these, what remains open or close to its limit from earlier builds:
   `top_signoff_11`) is kept outside the build as
   `flow/arb_top/route_fixes_top_route_16.tsv` and ran at commit d47878d.
   `top_signoff_16` found no routing or DRC fault without it.
-- `make signoff` rebuilds both levels from an empty build folder in
-  about 4 h of layout (`release_build_1`), and judges, hands off and
-  checks them in about 2 h more (`release_build_2`, where the top's
-  sign-off run waits for the partition's, 1 h 55 min with the layout
-  already built). No single run has done both parts at one commit: the
-  rebuild's run at 5bee046 stopped at the four-state build, and the
-  release run at 9c3c2f2 reused its databases, whose layout inputs had not
-  changed. The layouts of the repaired RTL came from several commits
-  (record `feed_route_11`): the partition from an empty build folder at
-  a5bfb48 with its ECO stage again at af1890f, the top from its tree stage
-  at 2b84caa with its final stage again at 126baa3; no rebuild from an
-  empty folder at one commit has been made of them.
+- `make signoff` rebuilds both levels from an empty build folder and
+  judges them in one run. `release_build_3` did so at 49450da in 5 hours:
+  1 h 24 min for the partition and 1 h 56 min for the top, on a machine
+  shared with other runs, then the top's sign-off run (43 minutes) beside
+  the hand-off set, the scan checks and idle power (1 h 24 min), and the
+  own checks (16 minutes). Its partition failed (see 'Status'), so no such run has
+  yet passed for the repaired RTL.
 - A load of E costs resolution three cycles. The interface specification
   said two until release 1.0, and now states the frozen RTL's three, which
   the testbench holds as an upper bound (`test=drain`).
 - Four mutants survive over all modules at the partition and three at the
-  top; one in the partition's control logic and two in the top's
-  (`feed_signoff_13`, `top_signoff_16`). The survivors of release 1.0 were
-  read one by one (`so_feed_mut`, `so_top_mut`); those of the repaired RTL
-  were not. None of the former changes what the interface specification
-  fixes at the pins. Some
+  top, one in the partition's control logic and two in the top's
+  (`so_feed_fn3`, `so_top_fn3`). They are those of release 1.0 under new
+  numbers, which were read one by one (`so_feed_mut`, `so_top_mut`), and
+  none changes what the interface specification fixes at the pins. Some
   hold a root gate open (power only) or let it miss one edge, which delays
   a record by a cycle. One moves the partition's clock to the falling edge,
   so its outputs reach the top a cycle early, and the specification bounds
   those delays without fixing them. The others are equivalent at the pins
-  (record `bench_mutants`).
+  (record `bench_mutants`). The one survivor in the loss-mark logic got a
+  better test (record `lost_marks_1`).
 - The testbench checks latency against the 22-cycle limit only, so a
   register added on the path passes the bench. It measures 12 cycles, as
   the stage table of the design plan ('Latency') gives, and sign-off's
