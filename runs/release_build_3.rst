@@ -155,7 +155,7 @@ read further.
 A second ``make signoff`` started at 00:19 UTC on a fresh clone of
 c6ecf57, which holds the two tree changes, to learn whether they meet the
 slew limit. Its top layout was stopped once the partition's sign-off had
-judged its clocks:
+judged its clocks, and the rest of that sign-off run did not finish:
 
 .. code-block:: text
 
