@@ -315,18 +315,20 @@ puts "cts: [llength $strays] flops moved off inner tree nets"
 # The builder's leaf nets in the small gated trees can span a branch: on the
 # layout of 49450da a leaf of line 0's buffer read registers reached flops
 # 73 um from its BUFx24, and with the later spacing moves 36 clock pins read
-# up to 75.7 ps of slew at TT against 60 (release_build_3). The flops of a
-# leaf net that stand over 35 um from its buffer get a sibling leaf buffer of
-# the same cell, on the same parent net, at their centre, so that they keep
-# their enable and their depth. The leaf balance below sees it as one more
-# leaf.
-set far_limit   [expr {35 * $micron}]
+# up to 75.7 ps of slew at TT against 60 (release_build_3). With flops over
+# 35 um from the buffer split off, a routed leaf still read 66.6 ps at flops
+# 22 to 26 um from its buffer, and 59.5 ps at 13 um on the wire towards them
+# (release_build_4). The flops of a leaf net that stand over 20 um from its
+# buffer therefore get sibling leaf buffers of the same cell, on the same
+# parent net, one for each quadrant around the buffer that holds such flops,
+# at their centre, so that they keep their enable and their depth. The leaf
+# balance below sees each as one more leaf.
+set far_limit   [expr {20 * $micron}]
 set split_count 0
 set split_flops 0
 set split_worst 0
 foreach net [$block getNets] {
   set driver NULL
-  set far {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
@@ -340,42 +342,43 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$driver getLocation] driver_x driver_y
+  set quadrants [dict create]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
         [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       lassign [[$iterm getInst] getLocation] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-        lappend far $iterm
+        dict lappend quadrants [list [expr {$x >= $driver_x}] [expr {$y >= $driver_y}]] $iterm
       }
     }
   }
-  if {![llength $far]} {
-    continue
+  foreach quadrant [lsort [dict keys $quadrants]] {
+    set far [dict get $quadrants $quadrant]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $far]}]
+    set centre_y [expr {$sum_y / [llength $far]}]
+    set sibling [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
+    set sibling_net [odb::dbNet_create $block clknet_split_$split_count]
+    $sibling_net setSigType CLOCK
+    $sibling setLocation $centre_x $centre_y
+    $sibling setPlacementStatus PLACED
+    [$sibling findITerm A] connect $parent
+    [$sibling findITerm Y] connect $sibling_net
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      set split_worst [expr {max($split_worst, abs($x - $centre_x) + abs($y - $centre_y))}]
+      $iterm disconnect
+      $iterm connect $sibling_net
+    }
+    incr split_count
+    incr split_flops [llength $far]
   }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set centre_x [expr {$sum_x / [llength $far]}]
-  set centre_y [expr {$sum_y / [llength $far]}]
-  set sibling [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
-  set sibling_net [odb::dbNet_create $block clknet_split_$split_count]
-  $sibling_net setSigType CLOCK
-  $sibling setLocation $centre_x $centre_y
-  $sibling setPlacementStatus PLACED
-  [$sibling findITerm A] connect $parent
-  [$sibling findITerm Y] connect $sibling_net
-  foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] x y
-    set split_worst [expr {max($split_worst, abs($x - $centre_x) + abs($y - $centre_y))}]
-    $iterm disconnect
-    $iterm connect $sibling_net
-  }
-  incr split_count
-  incr split_flops [llength $far]
 }
 puts [format "cts: %d sibling leaf buffers for %d far flops, farthest %.1f um from its buffer" \
   $split_count $split_flops [expr {$split_worst / double($micron)}]]
@@ -447,6 +450,120 @@ while {[llength $ungated] && [latest_arrival $ungated] > $mean_latency + 10.0} {
   estimate_parasitics -placement
 }
 puts [format "cts: %d delay buffers bypassed, ungated registers at %.1f ps" $bypassed [latest_arrival $ungated]]
+
+# ==============================================================================
+# Late branches
+# ==============================================================================
+
+# The builder balances a branch that ends in an inner clock gate with delay
+# buffers ahead of the gate, and some gated branches come out late: in
+# release_build_4 the consumed_word registers of the arbiter, behind three
+# such buffers, a gate and two buffer levels of their own, reached their
+# clock 55 ps after the flops' mean at SS, and 16 port registers broke the
+# 50 ps allowed from the port registers' mean. A builder delay buffer whose
+# flops all arrive late enough that they stay within 30 ps ahead of the mean
+# without it, while the latest of them is over 25 ps after the mean, is
+# bypassed, the latest branch first, one at a time. A buffer with an SRAM
+# below it stays, since the SRAMs' clocks are set against the flops above.
+proc tree_flops {net} {
+  set flops {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set next [[$inst findITerm GCLK] getNet]
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $inst
+        continue
+      } elseif {[string match fakeram* $master]} {
+        return {}
+      } else {
+        continue
+      }
+      if {$next ne "NULL"} {
+        lappend pending $next
+      }
+    }
+  }
+  return $flops
+}
+
+proc flop_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+estimate_parasitics -placement
+set total 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+}
+set late_mean [expr {$total / $count}]
+set late_bypassed 0
+for {set round 0} {$round < 20} {incr round} {
+  set best NULL
+  set best_latest 0.0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf* [$inst getName]]} {
+      continue
+    }
+    set input_net  [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || $input_net eq $clk_net} {
+      continue
+    }
+    set flops [tree_flops $output_net]
+    if {![llength $flops]} {
+      continue
+    }
+    set name [$inst getName]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set earliest inf
+    set latest 0.0
+    foreach flop $flops {
+      set arrival [flop_arrival $flop]
+      set earliest [expr {min($earliest, $arrival)}]
+      set latest   [expr {max($latest, $arrival)}]
+    }
+    if {$latest > $late_mean + 25.0 && $earliest - $delay >= $late_mean - 30.0 && $latest > $best_latest} {
+      set best $inst
+      set best_latest $latest
+    }
+  }
+  if {$best eq "NULL"} {
+    break
+  }
+  set input_net  [[$best findITerm A] getNet]
+  set output_net [[$best findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  puts [format "cts: %s bypassed, its latest flop at %.1f ps against a mean of %.1f ps" \
+    [$best getName] $best_latest $late_mean]
+  odb::dbInst_destroy $best
+  odb::dbNet_destroy $output_net
+  incr late_bypassed
+  estimate_parasitics -placement
+}
+puts "cts: $late_bypassed delay buffers bypassed on late branches"
 
 # ==============================================================================
 # Leaf balance
