@@ -94,6 +94,34 @@ proc read_phase_constraints {} {
         # count the core inputs' minimum delay 12 ps early to cover that.
         set_input_delay {*}$reference -min -12 [get_ports {line* ts_value* host_tready}]
     }
+    if {$::phase in {hold slowhold shifthold}} {
+        # The partition's views are optimistic on its outputs' hold, by up to
+        # 25 ps at FF against the routed partition (view_error_2), and flat
+        # timing of both levels read hold from u_feed2's egr_tdata into egress
+        # 2's station at -10.8 ps at SS and -3.8 ps at FF where the top, on
+        # the views, read them met by more than 5 ps (metrics20 and
+        # top_signoff_17, release_build_3). The hold sessions therefore ask
+        # 20 ps more hold at every top register that a partition output
+        # reaches, on top of the clock's 8 ps and the session's margin.
+        set partition_outputs [get_pins -quiet -filter "direction == output" u_feed*/*]
+        if {![llength $partition_outputs]} {
+            error "eco: no partition output pins found"
+        }
+        set capture_clocks {}
+        foreach endpoint [get_fanout -from $partition_outputs -endpoints_only -flat] {
+            if {[catch {set cell [get_cells -quiet -of_objects $endpoint]}] || $cell eq ""} {
+                continue
+            }
+            if {[string match SDFH* [get_property $cell ref_name]]} {
+                lappend capture_clocks [get_pins -of_objects $cell -filter "name == CLK"]
+            }
+        }
+        if {![llength $capture_clocks]} {
+            error "eco: no top register is reached from a partition output"
+        }
+        set_clock_uncertainty -hold 28 $capture_clocks
+        puts "eco: 28 ps of hold uncertainty at [llength $capture_clocks] registers after partition outputs"
+    }
 }
 
 define_process_corner -ext_model_index 0 X
