@@ -10,7 +10,7 @@ Rows C1 to C29 are faults that the passes through layout and sign-off
 showed, each taken from a run record or a sign-off report. Rows C30 to C32
 are faults of the release 1.0 RTL, each shown with the input that fails it.
 Rows C33 to C36 are faults that the layouts of the repaired RTL showed.
-Row C37 is a fault of that repair, and rows C38 to C41 are faults that
+Row C37 is a fault of that repair, and rows C38 to C44 are faults that
 its layouts and the own checks showed.
 Severity is S (serious) or M (minor).
 
@@ -675,12 +675,13 @@ pending list that holds its latest figure.
        buffer 12 um further away. 36 clock pins read up to 75.7 ps of slew
        at TT against 60 (``feed_signoff_15``).
      - S
-     - Flops over 35 um from their leaf buffer get a sibling leaf buffer
-       on the same parent net, and a spacing move away from a buffer's
-       loads costs twice its length more.
-     - the clocks check of the partition's sign-off (``release_build_4``:
-       66.62 ps on 13 pins, still missed, with the port registers'
-       spread at 52.8 ps against 50)
+     - Flops over 20 um from their leaf buffer get a sibling leaf buffer
+       on the same parent net, one for each quadrant around the buffer,
+       and a spacing move away from a buffer's loads costs twice its
+       length more. At 35 um and one sibling a net, a leaf still read
+       66.62 ps on 13 pins (``release_build_4``).
+     - the clocks check of the partition's sign-off (``feed_signoff_16``:
+       55.12 ps at TT)
    * - C41
      - Both parsers' ``lost_valid`` flops, which the arbiter reads
        directly, were merged with their twin ``count_overflow`` flops, and
@@ -695,4 +696,39 @@ pending list that holds its latest figure.
        takes ``declare_index`` and ``gap_declared_unit`` from the
        registers that they copied.
      - the rtl check of the partition's sign-off (``rtl_names_1``, on a
-       floorplan database)
+       floorplan database; ``feed_signoff_16``, in a whole run beside the
+       top's layout)
+   * - C42
+     - The tree builder put three delay buffers ahead of a leaf that
+       drives clock gates, and the arbiter's ``consumed_word`` registers
+       behind one of those gates reached their clock 55 ps after the
+       flops' mean at SS. 16 port registers broke the 50 ps allowed from
+       the port registers' mean (``release_build_4``: 52.8 ps).
+     - S
+     - The tree stage bypasses a builder delay buffer whose flops all
+       arrive over 25 ps after the mean, while its earliest flop stays
+       within 30 ps ahead of the mean without it, the latest branch first.
+     - the clocks check of the partition's sign-off (``feed_clocks_1``,
+       ``feed_signoff_16``: 40.7 ps at SS)
+   * - C43
+     - The partition's views read the hold of its outputs better than
+       flat timing (15.7 ps on ``u_feed2``'s ``egr_tdata[91]`` at SS), and
+       flat hold into egress 2's partition station missed by 10.8 ps at
+       SS and 3.8 ps at FF while the top's sign-off passed it
+       (``metrics20``, ``top_signoff_17``).
+     - S
+     - The top ECO's slow hold sessions ask 20 ps more hold at each top
+       register that a partition output reaches. Asked at FF too, the
+       fast session tripled its endpoints and did not converge
+       (``eco_trial_1``).
+     - flat timing in ``make metrics``; not yet run on a top built with
+       the margin
+   * - C44
+     - After the global-route stage's repair (1,830 hold buffers), the
+       incremental route of the changed nets of the top did not end in 69
+       minutes (``release_build_6``), and a full route left an overflow of
+       206 beside the line ports on the west edge (``grt_trial_1``).
+     - M
+     - The stage routes the repaired top again as a whole and lets it end
+       congested, with the overflow printed, for the detailed router.
+     - the top's layout (``top_route_21``)

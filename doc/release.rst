@@ -22,12 +22,12 @@ and passes after it (design review table, rows C30 to C32 and C37):
   (interface specification, 'Gaps', gives the rule and its limits).
 
 The repaired design is not signed off, and no release is made of it. Its
-last rebuild from an empty build folder, ``make signoff`` at 49450da
-(``release_build_3``), gave SIGNOFF FAIL for the partition on its
-clock-pin slew (75.7 ps at TT against 60) and its register check, and for
-the top on the partition's verdict alone. The flow and the RTL's register
-names have been changed since to mend both (rows C40 and C41), and no
-layout has yet been built at the current commit.
+last rebuild from an empty build folder, ``make signoff`` at 72d9b0a
+(``release_build_6``), gave SIGNOFF PASS for the partition
+(``feed_signoff_16``, 28 checks) and was stopped in the top's global
+route, whose incremental route after repair did not end (row C44). The top
+has not yet been built to the end and judged at the current commit, and
+the own checks across both levels have not run on it.
 
 Release 1.0
 ===============================================================================

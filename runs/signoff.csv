@@ -9,18 +9,18 @@ arb_feed,bench_msgs_per_cycle,0.9836
 arb_feed,bench_msgs_per_cycle_19b,0.8306
 arb_feed,bench_offered_per_cycle,0.9836
 arb_feed,bench_offered_per_cycle_19b,0.8306
-arb_feed,cell_area_um2,8512.49
-arb_feed,core_area_um2,24439.1
-arb_feed,die_area_um2,25808.4
+arb_feed,cell_area_um2,8528.26
+arb_feed,core_area_um2,24515.1
+arb_feed,die_area_um2,25886.6
 arb_feed,excepted_endpoints,0
 arb_feed,exceptions,1
-arb_feed,hold_slack_ns,2e-06
+arb_feed,hold_slack_ns,0.006556
 arb_feed,period_ns,1
-arb_feed,power_mw,55.8713
-arb_feed,setup_slack_ns,0.012961
-arb_feed,synth_cells,48863
-arb_feed,timed_endpoints,49040
-arb_feed,wire_length_um,371094
+arb_feed,power_mw,56.1412
+arb_feed,setup_slack_ns,0.007963
+arb_feed,synth_cells,48617
+arb_feed,timed_endpoints,49050
+arb_feed,wire_length_um,382260
 arb_top,bench_cycles,27692
 arb_top,bench_drain_msgs_per_cycle,1
 arb_top,bench_idle_end_ns,23446

@@ -38,11 +38,11 @@ if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 5} message]}
 # Repaired cells are legalized and the top is routed again as a whole. The
 # incremental route of the repaired nets stayed in its maze routing for over
 # half an hour after 1,830 hold buffers (release_build_6), where the first
-# route takes two minutes. Routed again as a whole, that top kept an overflow
-# of 206 after 50 iterations, all at the line ports on the west edge (x 3 to
-# 7 um, y 169 to 209 um) and at two spots near (70, 165) um (grt_trial_1), so
-# the route is allowed to end congested and the detailed router, which has
-# the full tracks there, takes the rest. The overflow is printed.
+# route takes two minutes. Routed again as a whole, that top kept an
+# overflow of 206 after 50 iterations, nearly all beside the line ports on
+# the west edge (x 3 to 7 um, y 169 to 209 um) and a few near (70, 165) um
+# (grt_trial_1), so the route may end congested and the detailed router,
+# which has every track there, takes the rest. The overflow is printed.
 detailed_placement
 global_route \
     -congestion_iterations 50 \

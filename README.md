@@ -26,10 +26,13 @@ derate, so figures that rest on it are estimates. Each run is listed in
 `runs/runs.rst` with the commit of the sources it read.
 
 The RTL was repaired after release 1.0 (see 'Status'). The repaired design
-is not signed off. Its function is measured at the current RTL, and its
-layout figures come from `release_build_3`, one `make signoff` run from an
-empty build folder at 49450da, whose RTL differs from the current one only
-in register names. Misses are marked.
+is not signed off. Its function is measured at the current RTL. The
+partition's layout figures come from `release_build_6`, a `make signoff`
+run from an empty build folder at 72d9b0a, whose partition passed its
+sign-off and whose top did not finish (see 'Status'). The top's layout
+figures and the own checks across both levels still come from
+`release_build_3` at 49450da, on a partition built before the current tree
+changes. Misses are marked.
 
 | Target | Limit | Measured on the repaired RTL | Run and commit |
 |---|---|---|---|
@@ -40,24 +43,25 @@ in register names. Misses are marked.
 | one true gap at half and at 70% of the line rate | the loss of the first wait alone | losses and gap events stop after the first wait, at every position of the missing message | bench `test=recovery` (`lost_runs`), same |
 | line and branch coverage | at least 90% | 99.89% and 99.37% (partition), 99.17% and 98.64% (top) | `so_feed_fn3`, `so_top_fn3` |
 | mutants caught | 26 of 30 | 26 of 30 and 19 of 20 in control logic (partition), 27 of 30 and 18 of 20 (top) | same |
-| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL (missed): 25 checks pass, clock-pin slew and the register check fail | `feed_signoff_15` on `feed_route_12`, 49450da |
-| partition setup and hold, routed | WNS at least 0 | +12.08 ps (setup, SS), +7.07 ps (hold, FF) | `feed_signoff_15` |
-| partition die | at most 25,900 um2 | 25,808 um2 (160.65 x 160.65 um); 25,887 um2 at the floorplan of 8e7548c | `feed_signoff_15`; `make feed-floorplan` at 8e7548c |
-| partition cells | 92,000 ceiling (46,000 planned) | 44,212 counted by the size check | `feed_signoff_15` |
-| partition clock-pin slew | at most 60 ps at TT | 75.69 ps on 36 pins (missed) | `feed_signoff_15` |
-| IR drop, partition | at most 0.5% | 0.417% | `feed_signoff_15` |
-| partition utilization | 54% at the start | 63.99% as built | `feed_signoff_15` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `levels` alone, the partition's verdict (missed): 28 checks pass | `top_signoff_17` on `top_route_20`, 49450da |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable | `feed_signoff_16` on `feed_route_13`, 72d9b0a (`release_build_6`) |
+| partition setup and hold, routed | WNS at least 0 | +7.96 ps (setup, SS), +6.56 ps (hold, FF), +25.2 ps (hold, SS) | `feed_signoff_16` |
+| partition die | at most 25,900 um2 | 25,886.6 um2 (160.87 x 160.92 um) | `feed_signoff_16` |
+| partition cells | 92,000 ceiling (46,000 planned) | 44,431 counted by the size check | `feed_signoff_16` |
+| partition clock-pin slew | at most 60 ps at TT | 55.12 ps | `feed_signoff_16` |
+| partition port registers of clk, spread from their mean | at most 50 ps | 40.7 ps at SS | `feed_signoff_16` |
+| IR drop, partition | at most 0.5% | 0.408% | `feed_signoff_16` |
+| partition utilization | 54% at the start | 63.99% as built, on the partition before the current tree changes | `feed_signoff_15` on `feed_route_12`, 49450da |
+| top sign-off | SIGNOFF PASS | not run on a top built at the current commit (missed); at 49450da, SIGNOFF FAIL on `levels` alone, the partition's verdict then: 28 checks pass | `top_signoff_17` on `top_route_20`, 49450da |
 | top setup and hold, routed | WNS at least 0 | +3.92 ps (setup, SS), +6.07 ps (hold, FF), +5.35 ps (hold, SS) | `top_signoff_17` |
 | top die | at most 139,500 um2 | 138,787 um2 (374.38 x 370.71 um) | `top_signoff_17` |
 | top's own cells | 38,000 ceiling (19,000 planned) | 19,045 in synthesis, 35,044 routed | `top_signoff_17` |
 | top clock-pin slew | at most 60 ps at TT | 38.33 ps | `top_signoff_17` |
 | IR drop, top | at most 2.5% | 2.048% on VDD, 2.235% on VSS | `top_signoff_17` |
-| power, workload | | 55.92 mW (partition), 283.69 mW (both levels), TT | `feed_signoff_15`, `top_signoff_17` |
+| power, workload | | 56.14 mW (partition), TT; 283.69 mW for both levels on the earlier partition | `feed_signoff_16`; `top_signoff_17` |
 | clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 576.4 ps (clk) and 551.5 ps (axil_clk) at SS, flat | `metrics20` |
 | clock spread across both levels | at most 100 ps | clk 93.4 ps (SS) and 74.5 ps (FF); axil_clk 17.8 ps (SS) and 10.1 ps (FF) | `metrics20` |
 | flat setup and hold across both levels | WNS at least 0 | setup +12.1 ps (SS); hold -10.8 ps (SS, 47 endpoints) and -3.8 ps (FF, 11 endpoints), missed, on outputs of `u_feed2` into its partition station, in both modes | `metrics20` |
-| IR drop, both levels | 3% together | 2.235% + 0.417% = 2.652% | `metrics20` |
+| IR drop, both levels | 3% together | 2.235% + 0.417% = 2.652% (partition of `feed_route_12`) | `metrics20` |
 | idle power against full load | at most 15% at SS | 12.71% at SS (12.520 mW against 98.500 mW), 4.83% at TT | `idle_power_8` |
 | flops behind clock gates | at least 90% | 99.96% (partition), 93.15% (top) | `metrics20` |
 | SLVT share | at most 28% at each level | 9.21% (partition), 0.00% (top) | `metrics20` |
@@ -114,46 +118,36 @@ passes after it.
 
 The repaired design is not signed off. The statement of work calls it
 signed off only when one `make signoff` run from a clean checkout gives
-SIGNOFF PASS at both levels and every own check passes. The last such run,
-`release_build_3` (`make signoff SIGNOFF_FLAGS=--record` at 49450da, from
-an empty build folder, 21:56 to 02:56 UTC), failed at the partition:
+SIGNOFF PASS at both levels and every own check passes on the same
+databases. No such run has passed yet. The last one, `release_build_6`
+(`make signoff SIGNOFF_FLAGS=--record` at 72d9b0a, from an empty build
+folder, started 04:55 UTC), gave:
 
-- `feed_signoff_15`: the clock-pin slew at TT is 75.69 ps on 36 pins
-  against 60. Three leaf nets of small gated trees reached flops up to 73
-  um from their buffer, and the clock buffer spacing moved two of those
-  buffers further away (design review row C40).
-- `feed_signoff_15`: the register check (`rtl`) failed on 1,145 registers.
-  The same final database passes that check run alone (all items, 391 s),
-  and it most likely ran out of its search time in the loaded run, since
-  828 registers could be paired only by behaviour (row C41).
-- `top_signoff_17` passed 28 checks and failed `levels` alone, on the
-  partition's verdict.
+- `feed_signoff_16`: SIGNOFF PASS for the partition, 28 checks, the lock,
+  clocks (clock-pin slew 55.12 ps at TT, port registers within 40.7 ps of
+  their mean at SS) and the register check among them. The partition's
+  tree now splits flops over 20 um from their leaf buffer onto sibling
+  buffers, one a quadrant, and bypasses a builder delay buffer ahead of a
+  late gated branch (design review rows C40 and C42). A run at 668dd3b
+  built the same partition (equal databases) and passed its clocks and
+  slack alone (`feed_clocks_1`).
+- The top's global-route stage did not end: after its repair the
+  incremental route of the changed nets stayed in maze routing for 69
+  minutes, and the run was stopped at 07:56 (row C44). A full second route
+  of that top left an overflow of 206 beside the line ports on the west
+  edge (`grt_trial_1`). Commit cd195b3 routes the repaired top again as a
+  whole and lets the detailed router take that overflow.
 
-The own checks on the same databases (`metrics20`, `idle_power_8`,
-`xprop_29`) pass but for flat hold across both levels, which misses by
-10.8 ps at SS on 47 endpoints and by 3.8 ps at FF on 11, all from
-`u_feed2`'s egress outputs into the top's partition station of egress 2.
-The top's own sign-off, which reads the partition's views, passes those
-paths. The views are now written at the top's clock slew, which took the
-former flat miss at `u_feed3`'s line inputs away, and the `axil_clk`
-spread is 17.8 ps at SS against 101.9 before (design review rows C38 and
-C39). The four-state check passes on the RTL and the routed netlists.
-
-A partition built at c6ecf57 (`release_build_4`, stopped after the
-partition's sign-off) shows the tree changes short of the limit: the
-clock-pin slew fell to 66.62 ps on 13 pins, and the port registers of
-`clk` then spread 52.8 ps at SS against 50.
-
-Since that run, the partition's tree gives flops over 35 um from their
-leaf buffer a sibling leaf buffer and its clock buffer spacing weighs the
-distance to a buffer's loads (c6ecf57, 490447e). On the placement of
-`release_build_3` the tree stage then left no leaf net beyond 35 um.
-Synthesis maps register arrays to flops word by word and the RTL drops
-three twin registers (b52f468, 8e7548c), after which the register check
-pairs all but 150 registers by name and passes on a floorplan database in
-324 s. The function checks pass at 8e7548c. No layout has been built at
-the current commit: the next `make signoff` from a clean checkout decides
-the sign-off.
+The top was then built on from that partition at cd195b3
+(`top_route_21`); what it reached is in the record `release_build_5`. No
+top sign-off, flat timing, clock-tree, four-state or idle-power check has
+run on a top built at the current flow. The figures of the top and of both
+levels in the table above come from `release_build_3` at 49450da, where
+flat hold missed by 10.8 ps at SS on `u_feed2`'s egress outputs into the
+top's partition station while the top's sign-off passed those paths
+through the partition's views. The top ECO's slow hold sessions now ask 20
+ps more hold at each top register that a partition output reaches (row
+C43); no flat timing has run on a top built with it.
 
 Release 1.0 is made at commit 9c3c2f2 (release notes, 'Release 1.0'). Both
 levels are signed off with the release bars in `release_build_2`, `make
@@ -179,11 +173,11 @@ The partition has a designed clock tree, scan chains stitched by clock
 leaf, a fanout bound of 32, a strap pair at each rail end beside an SRAM,
 and a repair stage that bypasses the tree's delay buffers while the flops
 below them arrive more than 12 ps after the mean and then holds the tree's
-BUFx24 clock buffers 2.5 um apart. Flops over 35 um from their leaf buffer
-get a sibling leaf buffer, and the spacing weighs the distance to a
-buffer's loads (both added after `release_build_3`). In `feed_route_12` its
-static drop is 0.417% and its port registers arrive within 45.5 ps of the
-flops' mean at SS. The ECO stage reads the SDC on the extracted
+BUFx24 clock buffers 2.5 um apart. Flops over 20 um from their leaf buffer
+get a sibling leaf buffer for each quadrant around it, a builder delay
+buffer ahead of a late gated branch is bypassed, and the spacing weighs the
+distance to a buffer's loads. In `feed_route_13` its static drop is 0.408%
+and its port registers arrive within 40.7 ps of their mean at SS. The ECO stage reads the SDC on the extracted
 parasitics, mends the last hold misses by threshold swaps, and takes a
 flop that launches a hold miss one threshold slower where its output keeps
 20 ps of setup. Its timing views are written one corner a session, each at
@@ -251,23 +245,30 @@ input by `make metrics-selftest` and the `-broken` targets.
 The repaired design is not signed off (see 'Status'). What is open, and
 what is close to its limit:
 
-- No layout has been built at the current commit. The flow changes for the
-  partition's clock-pin slew were run to the tree stage only, and the
-  changed register names to the floorplan only, and the next `make
-  signoff` from a clean checkout decides both.
+- No `make signoff` from a clean checkout has passed at the current
+  commit. Its partition is signed off (`feed_signoff_16`); its top has
+  not yet been built to the end and judged with the current flow, and the
+  own checks across both levels have not run on it (record
+  `release_build_5`).
+- The top's global-route stage leaves an overflow after its repair
+  (206 in `grt_trial_1`, beside the line ports on the west edge), which
+  the detailed router is left to clear. Which repair cells crowd those
+  spots was not read.
 - The register check's behaviour matching is bounded in time, and a loaded
   machine can end it before it has paired every register. 150 registers
   still need it at the current commit: queue heads named after a port
   whose low bits the RTL leaves unused, the session word named after the
-  parser's copy, and small groups in the parsers and the arbiter.
-- Flat hold across both levels misses on `u_feed2`'s egress outputs into
+  parser's copy, and small groups in the parsers and the arbiter. It
+  passed in 3,026 s beside the top's layout (`feed_signoff_16`).
+- Flat hold across both levels missed on `u_feed2`'s egress outputs into
   the top's partition station (-10.8 ps at SS, -3.8 ps at FF,
-  `metrics20`), which the top's sign-off passes through the views.
-- The partition's clock-pin slew and the spread of its port registers
-  are not yet met by the tree changes (`release_build_4`: 66.62 ps at TT
-  against 60, 52.8 ps at SS against 50).
-- The partition's die at the floorplan of the current commit is 25,887
-  um2 against 25,900.
+  `metrics20`), which the top's sign-off passes through the views. The
+  top ECO's slow hold sessions now ask 20 ps more hold at the registers
+  that partition outputs reach; this third attempt has not been measured
+  (`signoff/pending`, `own_flat_timing`).
+- The partition's clock-pin slew is 55.12 ps at TT against 60, and its
+  port registers spread 40.7 ps against 50 (`feed_signoff_16`).
+- The partition's die is 25,886.6 um2 against 25,900.
 - The loss marks compare bits 15:0 of sequences, so a line that skips
   exactly a multiple of 65,536 sequences next to a run could mark a
   message wrongly. Marks queued before a load of E or a disable of their
@@ -327,8 +328,9 @@ Beside these, what remains open or close to its limit from earlier builds:
   1 h 24 min for the partition and 1 h 56 min for the top, on a machine
   shared with other runs, then the top's sign-off run (43 minutes) beside
   the hand-off set, the scan checks and idle power (1 h 24 min), and the
-  own checks (16 minutes). Its partition failed (see 'Status'), so no such run has
-  yet passed for the repaired RTL.
+  own checks (16 minutes). In `release_build_6` the partition took 1 h 20
+  min and its sign-off 54 minutes. No such run has yet passed for the
+  repaired RTL.
 - A load of E costs resolution three cycles. The interface specification
   said two until release 1.0, and now states the frozen RTL's three, which
   the testbench holds as an upper bound (`test=drain`).
