@@ -731,4 +731,6 @@ pending list that holds its latest figure.
      - M
      - The stage routes the repaired top again as a whole and lets it end
        congested, with the overflow printed, for the detailed router.
-     - the top's layout (``top_route_21``)
+     - the top's layout (``top_route_21``: the stage ends and the
+       detailed router clears the overflow; 83 other markers on M5 below
+       the north partitions stay open)

@@ -136,3 +136,49 @@ congested, for the detailed router to take the rest.
 4. Top at cd195b3
 ===============================================================================
 
+``top_route_21`` continued the top of ``release_build_6`` at cd195b3 with
+``make top-gds top-final-picture TOP_FEED_VIEWS=real`` from 07:58; the
+partition's stages were unchanged and did not run again.
+
+* Global route with repair, 07:58 to 08:27: the second, whole route ended
+  its 50 iterations with an overflow of 206 (GRT-0115), as in
+  ``grt_trial_1``. Nets that it left short of a pin had no estimate
+  (EST-0026), so the stage's closing figures (setup -1,896.4 ps, hold
+  -176.7 ps) say nothing of the layout.
+* Detailed route, 08:27 to 09:25: 7,846 violations after the first pass,
+  92 after the fourth, then between 67 and 83 through the repair
+  iterations, and 83 after the 64th, with every net routed. The stage
+  stopped on them and kept its database apart (``5_2_route_failed.odb``),
+  as it must, and the top's layout ended there.
+
+The 83 markers (20 end-of-line keep-out, 20 end-of-line spacing, 30
+spacing, 13 shorts) are all on M5 and all at y = 208.016 to 208.017 um,
+from x = 24 to 229 um, about 10.7 um apart: 0.15 um below the south edge
+of the north partitions, which now stand at y = 208.17 um (the partition
+is 160.87 x 160.92 um, against 160.65 x 160.65 um in ``top_route_20``,
+which routed clean). None is at the west edge, so the detailed router did
+clear the global route's overflow there. What the shapes at those points
+are (the top's M5 straps or signal wire against the partition's
+obstruction) was not read.
+
+Where the hold buffers stand. The top holds 10,770 hold buffers after the
+global-route stage, 8,178 of them from the tree stage's repair. 1,852 stand
+within 10 um of the west edge between y 165 and 206 um, in chains that end
+at line stations 0 and 2 (97 line-input registers); ``top_route_20`` had
+1,598 there after the same stage (7,660 and 9,467 in all). The overflow sits
+on those chains. Why those line inputs need chains of about twenty hold
+buffers was not read: the capture clock of line stations 0 and 2 against
+the input budget's reference at the mean clock arrival is the first thing
+to read.
+
+5. What was not run
+===============================================================================
+
+* The top was not built to the end at the current commit, so neither the
+  top's sign-off, the hand-off set, the scan and four-state checks, idle
+  power nor the own checks across both levels ran on the new partition.
+* The partition-output hold margin of 72d9b0a ran only in the trial of
+  ``eco_trial_1``, on the routed top of ``release_build_3``; its effect on
+  flat timing is not known.
+* No ``make signoff`` from a clean checkout has passed at the current
+  commit.

@@ -139,7 +139,9 @@ folder, started 04:55 UTC), gave:
   whole and lets the detailed router take that overflow.
 
 The top was then built on from that partition at cd195b3
-(`top_route_21`); what it reached is in the record `release_build_5`. No
+(`top_route_21`): its detailed route ended with 83 markers on M5 just
+below the north partitions, and its layout stopped there (record
+`release_build_5`). No
 top sign-off, flat timing, clock-tree, four-state or idle-power check has
 run on a top built at the current flow. The figures of the top and of both
 levels in the table above come from `release_build_3` at 49450da, where
@@ -252,8 +254,14 @@ what is close to its limit:
   `release_build_5`).
 - The top's global-route stage leaves an overflow after its repair
   (206 in `grt_trial_1`, beside the line ports on the west edge), which
-  the detailed router is left to clear. Which repair cells crowd those
-  spots was not read.
+  the detailed router is left to clear. 1,852 of the top's 10,770 hold
+  buffers stand within 10 um of the west edge there, in chains that end at
+  the line-input registers of line stations 0 and 2 (1,598 in
+  `top_route_20`). Why those inputs need such chains was not read. The
+  detailed router of `top_route_21` cleared that overflow but ended with
+  83 markers, all on M5 along y = 208.02 um, just below the north
+  partitions, which the larger partition (160.87 x 160.92 um) moved; the
+  top's layout stopped there (record `release_build_5`).
 - The register check's behaviour matching is bounded in time, and a loaded
   machine can end it before it has paired every register. 150 registers
   still need it at the current commit: queue heads named after a port
