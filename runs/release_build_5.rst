@@ -157,9 +157,11 @@ from x = 24 to 229 um, about 10.7 um apart: 0.15 um below the south edge
 of the north partitions, which now stand at y = 208.17 um (the partition
 is 160.87 x 160.92 um, against 160.65 x 160.65 um in ``top_route_20``,
 which routed clean). None is at the west edge, so the detailed router did
-clear the global route's overflow there. What the shapes at those points
-are (the top's M5 straps or signal wire against the partition's
-obstruction) was not read.
+clear the global route's overflow there. Every marker pairs VSS with a
+signal net that runs to a north partition's pins: egress station data (24),
+gap events (10), line feed data and keeps, timestamps and configuration
+data. Which VSS shape ends there on M5 (a strap of the top's grid or the
+partition's own) was not read.
 
 Where the hold buffers stand. The top holds 10,770 hold buffers after the
 global-route stage, 8,178 of them from the tree stage's repair. 1,852 stand
