@@ -160,8 +160,11 @@ which routed clean). None is at the west edge, so the detailed router did
 clear the global route's overflow there. Every marker pairs VSS with a
 signal net that runs to a north partition's pins: egress station data (24),
 gap events (10), line feed data and keeps, timestamps and configuration
-data. Which VSS shape ends there on M5 (a strap of the top's grid or the
-partition's own) was not read.
+data. The VSS shapes there are the top's grid: an M6 stripe from y =
+207.729 to 208.017 um along the channel, and M5 stripes of the channel
+(x = 24.00, 29.40, 34.80 um and on, 0.12 um wide) that end at y = 208.017
+um, 0.153 um short of the north partitions, beside the signal wires that
+climb to the partitions' pins (own probe on ``5_2_route_failed.odb``).
 
 Where the hold buffers stand. The top holds 10,770 hold buffers after the
 global-route stage, 8,178 of them from the tree stage's repair. 1,852 stand

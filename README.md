@@ -261,8 +261,9 @@ what is close to its limit:
   detailed router of `top_route_21` cleared that overflow but ended with
   83 markers, all on M5 along y = 208.02 um, just below the north
   partitions, which the larger partition (160.87 x 160.92 um) moved, each
-  between VSS and a signal net to a north partition's pins; the top's
-  layout stopped there (record `release_build_5`).
+  between a signal net to a north partition's pins and the ends of the top
+  grid's VSS stripes in the channel, 0.153 um short of the partitions; the
+  top's layout stopped there (record `release_build_5`).
 - The register check's behaviour matching is bounded in time, and a loaded
   machine can end it before it has paired every register. 150 registers
   still need it at the current commit: queue heads named after a port
