@@ -24,7 +24,7 @@ XPROP_SIM  = bash scripts/xprop_sim.sh
 
 .PHONY: scan-flush-feed-stitched scan-flush-feed scan-flush-top scan-flush-broken \
         scan-cells-broken xprop-rtl xprop-feed-netlist xprop-netlist xprop-broken \
-        scan-checks
+        xprop-float-broken scan-checks
 
 # ==============================================================================
 # Scan flush
@@ -72,9 +72,23 @@ xprop-broken:
 	$(XPROP_SIM) --rtl --reset none --out $(SCAN_BUILD)/xprop_broken; \
 	  test $$? -eq 1
 
+# The RTL with the top's scan outputs left undriven: a four-state run reads
+# them as z, where a two-state bench reads 0 as the RTL gives. The damaged
+# copy is made here; a missing line means the target no longer damages
+# anything, and stops it with status 2.
+SCAN_OUT_LINE := assign scan_out[7:0] = chain[4];
+
+xprop-float-broken:
+	mkdir -p $(SCAN_BUILD)/xprop_float_broken_rtl
+	grep -qxF '  $(SCAN_OUT_LINE)' rtl/top/arb_top.sv || { echo "xprop-float-broken: line not found"; exit 2; }
+	grep -vxF '  $(SCAN_OUT_LINE)' rtl/top/arb_top.sv > $(SCAN_BUILD)/xprop_float_broken_rtl/arb_top.sv
+	$(XPROP_SIM) --rtl --swap rtl/top/arb_top.sv $(SCAN_BUILD)/xprop_float_broken_rtl/arb_top.sv \
+	  --out $(SCAN_BUILD)/xprop_float_broken; \
+	  test $$? -eq 1
+
 # ==============================================================================
 # All of them
 # ==============================================================================
 
 scan-checks: scan-flush-feed scan-flush-top scan-flush-broken scan-cells-broken \
-             xprop-rtl xprop-netlist xprop-broken
+             xprop-rtl xprop-netlist xprop-broken xprop-float-broken

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 source scripts/cell_models.sh
 
 usage="usage: scripts/xprop_sim.sh [--rtl | --feed-netlist FEED_NETLIST | --netlist TOP_NETLIST FEED_NETLIST]
-       [--reset both|core|axil|none] [--out DIR] [--timeout SECONDS]"
+       [--reset both|core|axil|none] [--swap RTL_FILE COPY] [--out DIR] [--timeout SECONDS]"
 
 # A run that cannot be made exits with 2, a failed check with 1.
 fail() {
@@ -23,6 +23,8 @@ fail() {
 level=rtl
 netlists=()
 reset=both
+swap_file=""
+swap_copy=""
 out=""
 time_limit=900
 while [ $# -gt 0 ]; do
@@ -31,6 +33,7 @@ while [ $# -gt 0 ]; do
     --feed-netlist) level=feed_netlist; netlists=("${2:-}"); shift 2 || fail "--feed-netlist takes a file" ;;
     --netlist)      level=netlist; netlists=("${2:-}" "${3:-}"); shift 3 || fail "--netlist takes two files" ;;
     --reset)        reset=${2:-}; shift 2 ;;
+    --swap)         swap_file=${2:-}; swap_copy=${3:-}; shift 3 || fail "--swap takes two files" ;;
     --out)          out=${2:-}; shift 2 ;;
     --timeout)      time_limit=${2:-}; shift 2 ;;
     *)              echo "$usage"; fail "unknown argument $1" ;;
@@ -39,6 +42,12 @@ done
 [[ $reset =~ ^(both|core|axil|none)$ ]] || fail "--reset is both, core, axil or none"
 [[ $time_limit =~ ^[0-9]+$ ]] || fail "--timeout takes a whole number"
 out=${out:-build/scan/xprop_${level}_$reset}
+# --swap puts a copy in place of one RTL file of the design's list, for the
+# run on a damaged design that shows a check failing
+if [ -n "$swap_file$swap_copy" ]; then
+  [ "$level" != netlist ] || fail "--swap takes the RTL of --rtl or --feed-netlist"
+  [ -s "$swap_copy" ] || fail "swap copy $swap_copy is missing or empty"
+fi
 
 # ==============================================================================
 # Sources
@@ -58,10 +67,17 @@ if [ "$level" != netlist ]; then
   sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
             designs/arb_top.json) || fail "designs/arb_top.json not read"
   [ -n "$sources" ] || fail "no RTL files listed in designs/arb_top.json"
+  swapped=0
   for file in $sources; do
     [ -s "$file" ] || fail "RTL file $file is missing"
-    [[ $level == feed_netlist && $file == rtl/feed/* ]] || design+=("$file")
+    [[ $level == feed_netlist && $file == rtl/feed/* ]] && continue
+    if [ -n "$swap_file" ] && [ "$file" = "$swap_file" ]; then
+      file=$swap_copy
+      swapped=1
+    fi
+    design+=("$file")
   done
+  [ -z "$swap_file" ] || [ $swapped -eq 1 ] || fail "--swap: $swap_file is not in the design's list"
 fi
 if [ "$level" != rtl ]; then
   for netlist in "${netlists[@]}"; do
@@ -105,7 +121,10 @@ fi
 echo "xprop: built in $((SECONDS - start)) s"
 
 start=$SECONDS
-timeout "$time_limit" vvp -n "$out/xprop.vvp" +reset=$reset >"$out/xprop.log" 2>&1
+# The RTL's scan outputs read low until scan is inserted.
+plusargs=(+reset=$reset)
+[ "$level" = rtl ] && plusargs+=(+scan_low)
+timeout "$time_limit" vvp -n "$out/xprop.vvp" "${plusargs[@]}" >"$out/xprop.log" 2>&1
 status=$?
 grep -vE '\$finish called' "$out/xprop.log"
 echo "xprop: simulated in $((SECONDS - start)) s"
