@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# scan.mk : scan flush and four-state reset simulations
+# scan.mk : scan flush and four-state simulations
 # ------------------------------------------------------------------------------
 
 # These targets read netlists and chain reports that the flow stages wrote,
@@ -24,7 +24,7 @@ XPROP_SIM  = bash scripts/xprop_sim.sh
 
 .PHONY: scan-flush-feed-stitched scan-flush-feed scan-flush-top scan-flush-broken \
         scan-cells-broken xprop-rtl xprop-feed-netlist xprop-netlist xprop-broken \
-        xprop-float-broken scan-checks
+        ports-rtl ports-netlist ports-float-broken scan-checks
 
 # ==============================================================================
 # Scan flush
@@ -72,18 +72,30 @@ xprop-broken:
 	$(XPROP_SIM) --rtl --reset none --out $(SCAN_BUILD)/xprop_broken; \
 	  test $$? -eq 1
 
+# ==============================================================================
+# Driven outputs
+# ==============================================================================
+
+# No output bit of the top floats; on the RTL the scan outputs read low too.
+ports-rtl:
+	$(XPROP_SIM) --rtl --bench ports --out $(SCAN_BUILD)/ports_rtl
+
+ports-netlist:
+	$(XPROP_SIM) --netlist $(SCAN_TOP_NETLIST) $(SCAN_FEED_NETLIST) --bench ports \
+	  --out $(SCAN_BUILD)/ports_netlist
+
 # The RTL with the top's scan outputs left undriven: a four-state run reads
 # them as z, where a two-state bench reads 0 as the RTL gives. The damaged
 # copy is made here; a missing line means the target no longer damages
 # anything, and stops it with status 2.
 SCAN_OUT_LINE := assign scan_out[7:0] = chain[4];
 
-xprop-float-broken:
-	mkdir -p $(SCAN_BUILD)/xprop_float_broken_rtl
-	grep -qxF '  $(SCAN_OUT_LINE)' rtl/top/arb_top.sv || { echo "xprop-float-broken: line not found"; exit 2; }
-	grep -vxF '  $(SCAN_OUT_LINE)' rtl/top/arb_top.sv > $(SCAN_BUILD)/xprop_float_broken_rtl/arb_top.sv
-	$(XPROP_SIM) --rtl --swap rtl/top/arb_top.sv $(SCAN_BUILD)/xprop_float_broken_rtl/arb_top.sv \
-	  --out $(SCAN_BUILD)/xprop_float_broken; \
+ports-float-broken:
+	mkdir -p $(SCAN_BUILD)/ports_float_broken_rtl
+	grep -qxF '  $(SCAN_OUT_LINE)' rtl/top/arb_top.sv || { echo "ports-float-broken: line not found"; exit 2; }
+	grep -vxF '  $(SCAN_OUT_LINE)' rtl/top/arb_top.sv > $(SCAN_BUILD)/ports_float_broken_rtl/arb_top.sv
+	$(XPROP_SIM) --rtl --bench ports --swap rtl/top/arb_top.sv $(SCAN_BUILD)/ports_float_broken_rtl/arb_top.sv \
+	  --out $(SCAN_BUILD)/ports_float_broken; \
 	  test $$? -eq 1
 
 # ==============================================================================
@@ -91,4 +103,4 @@ xprop-float-broken:
 # ==============================================================================
 
 scan-checks: scan-flush-feed scan-flush-top scan-flush-broken scan-cells-broken \
-             xprop-rtl xprop-netlist xprop-broken xprop-float-broken
+             xprop-rtl xprop-netlist xprop-broken ports-rtl ports-netlist ports-float-broken

@@ -41,12 +41,11 @@ declare -A commands=(
   [arb_top_early]="signoff run signoff/arb_top.toml --early build/arb_top/synth/arb_top.v --out $out/arb_top_early"
   [proof_gates]="make proof-gates"
   [proof_gates_broken]="make proof-gates-broken"
-  [xprop_rtl]="make xprop-rtl"
-  [xprop_broken]="make xprop-broken"
-  [xprop_float_broken]="make xprop-float-broken"
+  [ports_rtl]="make ports-rtl"
+  [ports_float_broken]="make ports-float-broken"
 )
 order=(arb_feed_function arb_top_function arb_feed_flow arb_feed_early arb_feed_floorplan arb_top_synth arb_top_early
-       proof_gates proof_gates_broken xprop_rtl xprop_broken xprop_float_broken)
+       proof_gates proof_gates_broken ports_rtl ports_float_broken)
 rm -f "$out"/*.result
 
 # Function checks of both levels beside the partition flow and the top
@@ -55,7 +54,7 @@ chain arb_top_function &
 chain arb_feed_flow arb_feed_early arb_feed_floorplan &
 chain arb_top_synth arb_top_early &
 chain proof_gates proof_gates_broken &
-chain xprop_rtl xprop_broken xprop_float_broken &
+chain ports_rtl ports_float_broken &
 wait
 
 # Summary

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
-# xprop_sim.sh : four-state reset check of the top level
+# xprop_sim.sh : four-state checks of the top level
 # ------------------------------------------------------------------------------
 
 set -uo pipefail
@@ -8,7 +8,12 @@ cd "$(dirname "$0")/.."
 source scripts/cell_models.sh
 
 usage="usage: scripts/xprop_sim.sh [--rtl | --feed-netlist FEED_NETLIST | --netlist TOP_NETLIST FEED_NETLIST]
-       [--reset both|core|axil|none] [--swap RTL_FILE COPY] [--out DIR] [--timeout SECONDS]"
+       [--bench xprop|ports] [--reset both|core|axil|none] [--swap RTL_FILE COPY] [--out DIR]
+       [--timeout SECONDS]
+
+--bench xprop (the default) runs the reset check of tb/xprop, which reads the
+top's controls after reset; --bench ports runs tb/ports, which finds output
+bits that float and, on the RTL, scan outputs that do not read low."
 
 # A run that cannot be made exits with 2, a failed check with 1.
 fail() {
@@ -23,6 +28,7 @@ fail() {
 level=rtl
 netlists=()
 reset=both
+bench=xprop
 swap_file=""
 swap_copy=""
 out=""
@@ -33,6 +39,7 @@ while [ $# -gt 0 ]; do
     --feed-netlist) level=feed_netlist; netlists=("${2:-}"); shift 2 || fail "--feed-netlist takes a file" ;;
     --netlist)      level=netlist; netlists=("${2:-}" "${3:-}"); shift 3 || fail "--netlist takes two files" ;;
     --reset)        reset=${2:-}; shift 2 ;;
+    --bench)        bench=${2:-}; shift 2 ;;
     --swap)         swap_file=${2:-}; swap_copy=${3:-}; shift 3 || fail "--swap takes two files" ;;
     --out)          out=${2:-}; shift 2 ;;
     --timeout)      time_limit=${2:-}; shift 2 ;;
@@ -40,8 +47,14 @@ while [ $# -gt 0 ]; do
   esac
 done
 [[ $reset =~ ^(both|core|axil|none)$ ]] || fail "--reset is both, core, axil or none"
+[[ $bench =~ ^(xprop|ports)$ ]] || fail "--bench is xprop or ports"
+[ "$bench" = xprop ] || [ "$reset" = both ] || fail "--reset is for the xprop bench"
 [[ $time_limit =~ ^[0-9]+$ ]] || fail "--timeout takes a whole number"
-out=${out:-build/scan/xprop_${level}_$reset}
+if [ "$bench" = xprop ]; then
+  out=${out:-build/scan/xprop_${level}_$reset}
+else
+  out=${out:-build/scan/${bench}_${level}}
+fi
 # --swap puts a copy in place of one RTL file of the design's list, for the
 # run on a damaged design that shows a check failing
 if [ -n "$swap_file$swap_copy" ]; then
@@ -108,10 +121,10 @@ cell_models "$out/models" icarus "${design[@]}" || fail "cell models not prepare
 # Build and run
 # ==============================================================================
 
-echo "xprop: arb_top $level, reset $reset"
+echo "xprop: arb_top $level, bench $bench, reset $reset"
 start=$SECONDS
-timeout "$time_limit" iverilog -g2012 -o "$out/xprop.vvp" -s xprop_tb \
-  tb/xprop/xprop_tb.sv tb/xprop/sram_models.v "${model_files[@]}" "${design[@]}" \
+timeout "$time_limit" iverilog -g2012 -o "$out/xprop.vvp" -s ${bench}_tb \
+  tb/$bench/${bench}_tb.sv tb/xprop/sram_models.v "${model_files[@]}" "${design[@]}" \
   >"$out/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
@@ -123,12 +136,12 @@ echo "xprop: built in $((SECONDS - start)) s"
 start=$SECONDS
 # The RTL's scan outputs read low until scan is inserted.
 plusargs=(+reset=$reset)
-[ "$level" = rtl ] && plusargs+=(+scan_low)
+[ "$bench" = ports ] && [ "$level" = rtl ] && plusargs+=(+scan_low)
 timeout "$time_limit" vvp -n "$out/xprop.vvp" "${plusargs[@]}" >"$out/xprop.log" 2>&1
 status=$?
 grep -vE '\$finish called' "$out/xprop.log"
 echo "xprop: simulated in $((SECONDS - start)) s"
 [ $status -eq 0 ] || fail "simulation exited with $status, log in $out/xprop.log"
 
-grep -q '^xprop: FAIL' "$out/xprop.log" && exit 1
-[ "$(grep -c '^xprop: PASS' "$out/xprop.log")" -eq 1 ] || fail "no verdict in $out/xprop.log"
+grep -q "^$bench: FAIL" "$out/xprop.log" && exit 1
+[ "$(grep -c "^$bench: PASS" "$out/xprop.log")" -eq 1 ] || fail "no verdict in $out/xprop.log"
