@@ -25,6 +25,11 @@ and passes after it (design review table, rows C30 to C32, C37 and C45):
   missing on each line among the same losses, the unit still waits a second
   time (``signoff/pending``, ``bench_misses``).
 
+A four-state simulation of the top's outputs fails on any output bit that
+floats and on RTL scan outputs that do not read low. CI runs it on the RTL
+and on a copy whose ``scan_out[7:0]`` is left undriven, which the two-state
+testbench reads as the 0 that the RTL gives (``ports_rtl_1``).
+
 The repaired design is not signed off, and no release is made of it. Its
 latest rebuilds from an empty build folder are ``make signoff`` at 7f0ed7c
 (``release_build_7``) and at 278b282 (``release_build_8``). In both the

@@ -14,6 +14,8 @@
 // The run holds both resets for RESET_CYCLES, runs idle, then raises scan_en
 // and shifts random bits into every chain for SHIFT_CYCLES, and runs idle
 // again. Samples are taken at each falling clk edge from cycle 1 to the end.
+// The instance and the column helper repeat those of tb/xprop and tb/scan,
+// which are kept as locked copies and so share no file with this bench.
 
 `timescale 1ns/1ps
 

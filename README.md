@@ -67,6 +67,7 @@ whose top was built on that run's partition, `feed_route_15` (see
 | flops behind clock gates | at least 90% | 99.96% (partition), 93.15% (top) | `metrics22` |
 | SLVT share | at most 28% at each level | 9.62% (partition), 0.00% (top) | `metrics22` |
 | no control output unknown after reset (four-state) | none | none on the RTL and on the routed netlists (20 control outputs known in 165 samples each); every chain of both levels flushes | `make scan-checks` in `release_build_8` |
+| no output bit floating (four-state); scan outputs low in the RTL | none | none on the RTL: 629 output bits driven and `scan_out` low in 224 samples, 64 of them shifting; not yet run on routed netlists | `make ports-rtl` in `ports_rtl_1` |
 
 The figures of release 1.0 (commit 9c3c2f2), the last design signed off,
 follow.
@@ -246,14 +247,18 @@ The project's own checks cover the targets that `signoff` does not measure
 levels, clock skew and insertion across both levels, clock gating, SLVT
 share, idle power at SS and TT, IR drop of both levels together, partition
 utilization and latency; and the scan flush of every chain and a four-state
-reset simulation (`make scan-checks`). Each of them is shown failing on a bad
-input by `make metrics-selftest` and the `-broken` targets.
+reset simulation and a four-state simulation that finds any output bit that
+floats and, on the RTL, any scan output that does not read low (`make
+scan-checks`). Each of them is shown failing on a bad input by `make
+metrics-selftest` and the `-broken` targets; `make ports-float-broken` runs
+the driven-output simulation on a copy of the RTL whose `scan_out[7:0]` is
+left undriven, which a two-state bench reads as the 0 that the RTL gives.
 
 ## Use
 
 | Command | Purpose |
 |---|---|
-| `make test` | the CI checks: lock, design, testbench, coverage and mutants of both levels, the partition flow through global placement, early sign-off of both levels, the floorplan check and the proof of the slave gates (the test command) |
+| `make test` | the CI checks: lock, design, testbench, coverage and mutants of both levels, the partition flow through global placement, early sign-off of both levels, the floorplan check, the proof of the slave gates, and the driven-output simulation of the RTL (`make ports-rtl`) with its `-broken` run (the test command) |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each (`SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with `runs/signoff.csv`; `signoff` writes that record only in a run of its own, `SIGNOFF_FLAGS=--record`), the hand-off set with its read-back, the project's own checks (`make metrics`) and the scan and four-state simulations (`make scan-checks`), outside CI; independent steps run side by side, with logs in `build/logs/signoff_all` |
 | `make feed-views` | the partition to GDS and its timing views |
 | `make top-gds` | the top to GDS, with the partition built first |
