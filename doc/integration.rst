@@ -534,39 +534,37 @@ The repaired design is not signed off, and no hand-off set of it is
 released. Release 1.0, signed off, holds three faults that were repaired
 after it (release notes, 'After release 1.0'): the AXI4-Lite slave's
 readies and valids at power-up, a response dropped by a core reset alone,
-and the loss after a true gap under moderate load. The latest rebuilds of
-the repaired design from an empty build folder are ``release_build_7`` at
-7f0ed7c and ``release_build_8`` at 278b282, whose tops passed every
-sign-off check but the partition's verdict, and whose partitions failed
-their clocks check. The partition passes its sign-off at bf3517c
-(``feed_signoff_19`` on ``feed_route_16``), built from the placement of
-``release_build_8``, with no top built on it yet. The items below are
-those of those runs.
+and the loss after a true gap under moderate load. The latest rebuild of
+the repaired design from an empty build folder is ``release_build_9`` at
+ae0a262, in which both levels pass their sign-off and every own check
+passes but flat hold across both levels at FF. The items below are those
+of that run.
 
 =================================  ============================================  ==================
 Item                               Figure                                        Run
 =================================  ============================================  ==================
-partition hold, FF                 +1.78 ps                                      ``feed_signoff_19``
-partition setup, SS                +7.17 ps                                      ``feed_signoff_19``
-partition clock-pin slew, TT       58.29 ps against 60 ps                        ``feed_signoff_19``
-partition port registers, SS       within 39.9 ps of their mean, against 50 ps   ``feed_signoff_19``
-partition die                      25,895.2 um2 against 25,900                   ``feed_signoff_19``
-top setup, SS                      +17.3 ps                                      ``top_signoff_19``
-top hold, FF                       +6.45 ps                                      ``top_signoff_19``
-top die                            139,169.7 um2 against 139,500                 ``top_signoff_19``
-flat hold across both levels       -3.2 ps at FF on 3 endpoints, the top's       ``metrics22``
-                                   line station registers into ``u_feed0``'s
-                                   parser input registers, in both modes
-flat setup across both levels      +1.2 ps at SS                                 ``metrics22``
-``clk`` spread, both levels        106.3 ps at SS against 100 ps, on the early   ``metrics22``
-                                   parser input registers of that partition
-``clk`` insertion, both levels     582.2 ps at SS against 600 ps                 ``metrics22``
-IR drop, both levels               2.695% against 3%                             ``metrics22``
+partition hold, FF                 +1.78 ps                                      ``feed_signoff_20``
+partition setup, SS                +7.17 ps                                      ``feed_signoff_20``
+partition clock-pin slew, TT       58.29 ps against 60 ps                        ``feed_signoff_20``
+partition port registers, SS       within 39.9 ps of their mean, against 50 ps   ``feed_signoff_20``
+partition die                      25,895.2 um2 against 25,900                   ``feed_signoff_20``
+top setup, SS                      +18.8 ps                                      ``top_signoff_20``
+top hold, FF                       +3.38 ps                                      ``top_signoff_20``
+top die                            139,169.7 um2 against 139,500                 ``top_signoff_20``
+flat hold across both levels       -8.0 ps at FF on 47 endpoints, the top's      ``metrics23``
+                                   line station registers into the parser
+                                   input registers of ``u_feed0`` and
+                                   ``u_feed2``, in both modes
+flat setup across both levels      +7.2 ps at SS                                 ``metrics23``
+``clk`` spread, both levels        90.1 ps at SS against 100 ps                  ``metrics23``
+``clk`` insertion, both levels     586.8 ps at SS against 600 ps                 ``metrics23``
+IR drop, both levels               2.706% against 3%                             ``metrics23``
 =================================  ============================================  ==================
 
-The figures of ``top_signoff_19`` and ``metrics22`` rest on the partition
-of ``release_build_8`` (``feed_route_15``), whose sign-off failed its
-clocks check by 4.9 ps.
+The partition's timing views time the line inputs' hold more kindly than
+flat timing does: the top's sign-off, whose worst hold is +3.38 ps at FF,
+passes these paths, which flat timing misses by up to 8.0 ps. A chip that times the partition by its
+views should leave those paths this margin or time them flat.
 
 The hand-off set itself has these limits:
 

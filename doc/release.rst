@@ -31,14 +31,14 @@ and on a copy whose ``scan_out[7:0]`` is left undriven, which the two-state
 testbench reads as the 0 that the RTL gives (``ports_rtl_1``).
 
 The repaired design is not signed off, and no release is made of it. Its
-latest rebuilds from an empty build folder are ``make signoff`` at 7f0ed7c
-(``release_build_7``) and at 278b282 (``release_build_8``). In both the
-top passed every check of its sign-off but the partition's verdict, and
-the partition failed its clocks check, on early registers that the leaf
-balance did not see. The partition passes its sign-off at bf3517c
-(``feed_signoff_19``), built from the placement of ``release_build_8``,
-and no top or clean run has been made on it. Flat hold across both levels
-still misses at FF on three partition inputs (``metrics22``).
+latest rebuild from an empty build folder, ``make signoff`` at ae0a262
+(``release_build_9``), gave SIGNOFF PASS at both levels (``feed_signoff_20``
+and ``top_signoff_20``), and every own check passed but flat hold across
+both levels at FF, which misses by 8.0 ps on 47 partition line inputs
+(``metrics23``). The rebuilds before it, at 7f0ed7c and 278b282
+(``release_build_7`` and ``release_build_8``), failed the partition's
+clocks check on early registers that the leaf balance did not see, which
+bf3517c mends.
 
 Release 1.0
 ===============================================================================

@@ -10,7 +10,7 @@ all.
 
 ![Routed top](runs/arb_top_routed.png)
 
-The routed top of `top_route_22` (commit 7f0ed7c, `release_build_7`): the four
+The routed top of `top_route_24` (commit ae0a262, `release_build_9`): the four
 partitions in two rows, the spine
 between them with the line stations at the west edge, the staging FIFO SRAMs
 and the host merge in the east strip, the plain channel between the north
@@ -26,48 +26,46 @@ derate, so figures that rest on it are estimates. Each run is listed in
 `runs/runs.rst` with the commit of the sources it read.
 
 The RTL was repaired after release 1.0 (see 'Status'). The repaired design
-is not signed off. Its function is measured at the current RTL, in the
-function checks of both levels. The partition's layout figures come from
-`feed_route_16` at bf3517c, built from the detailed placement of
-`release_build_8` (a `make signoff` run from an empty build folder at
-278b282) in a clone of its own, and not yet in a clean run. The top's
-figures and the own checks across both levels come from `release_build_8`,
-whose top was built on that run's partition, `feed_route_15` (see
-'Status'). Misses are marked.
+is not signed off: in `release_build_9`, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout at ae0a262, both levels gave
+SIGNOFF PASS and every own check passed but flat hold across both levels
+at FF (missed, below). Its function is measured at the current RTL, in the
+function checks of both levels. Every layout figure below comes from
+`release_build_9`. Misses are marked.
 
 | Target | Limit | Measured on the repaired RTL | Run and commit |
 |---|---|---|---|
-| messages resolved per cycle, workload | at least 0.95 | 0.9836 | bench `test=workload` in the function checks of both levels, CI rehearsal at 278b282 |
+| messages resolved per cycle, workload | at least 0.95 | 0.9836 | bench `test=workload` in the function checks of both levels, CI rehearsal at ae0a262 |
 | keep-up ratio (resolved over offered) | at least 0.999 | 1.000 | same |
 | latency, last line word to first host word | 22 cycles | 12 cycles | same |
 | one true gap at 18% of the line rate | the missing message alone | none lost, one gap event of count 1 | bench `test=gaps` (`true_gaps`), same |
 | one true gap at half and at 70% of the line rate | the loss of the first wait alone | losses and gap events stop after the first wait, at every position of the missing message, and with a message missing on one line just past a full queue or among the losses of the wait (one or two on one line); missed with one message missing on each line among the same losses (`line_misses_both`, a second wait and about 160 more messages lost on each line) | bench `test=recovery` (`lost_runs`, `run_starts`) and `test=skew` (`line_misses`), same; `make bench-misses` at cbfcfcc (`line_misses_both_1`) |
-| line and branch coverage | at least 90% | 99.89% and 99.38% (partition), 99.17% and 98.64% (top) | function checks, CI rehearsal at 278b282 |
+| line and branch coverage | at least 90% | 99.89% and 99.38% (partition), 99.17% and 98.64% (top) | function checks, CI rehearsal at ae0a262, and `feed_signoff_20`, `top_signoff_20` |
 | mutants caught | 26 of 30 | 26 of 30 and 19 of 20 in control logic (partition), 27 of 30 and 18 of 20 (top) | same |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, five not applicable, on a partition built outside a clean run; in `release_build_8` SIGNOFF FAIL on `clocks` alone (54.9 ps, `feed_signoff_18`) | `feed_signoff_19` on `feed_route_16`, bf3517c |
-| partition setup and hold, routed | WNS at least 0 | +7.17 ps (setup, SS), +1.78 ps (hold, FF), +27.8 ps (hold, SS) | `feed_signoff_19` |
-| partition die | at most 25,900 um2 | 25,895.2 um2 (160.92 x 160.92 um) | `feed_signoff_19` |
-| partition cells | 92,000 ceiling (46,000 planned) | 44,302 counted by the size check | `feed_signoff_19` |
-| partition clock-pin slew | at most 60 ps at TT | 58.29 ps | `feed_signoff_19` |
-| partition port registers of clk, spread from their mean | at most 50 ps | 39.9 ps at SS | `feed_signoff_19` |
-| IR drop, partition | at most 0.5% | 0.439% | `feed_signoff_19` |
-| partition utilization | 54% at the start | 54.0% at the start, 63.71% as built | `feed_signoff_19` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `levels` alone (missed), the partition's verdict of `feed_signoff_18`: 28 checks pass | `top_signoff_19` on `top_route_23`, 278b282 (`release_build_8`), on `feed_route_15` |
-| top setup and hold, routed | WNS at least 0 | +17.3 ps (setup, SS), +6.45 ps (hold, FF), +12.0 ps (hold, SS) | `top_signoff_19` |
-| top die | at most 139,500 um2 | 139,169.7 um2 (374.87 x 371.25 um) | `top_signoff_19` |
-| top's own cells | 38,000 ceiling (19,000 planned) | 19,045 in synthesis, 34,676 routed | `top_signoff_19` |
-| top clock-pin slew | at most 60 ps at TT | 25.84 ps | `top_signoff_19` |
-| IR drop, top | at most 2.5% | 2.266% | `top_signoff_19` |
-| power, workload | | 56.01 mW (partition), TT; 283.85 mW for both levels | `feed_signoff_19`; `top_signoff_19` |
-| clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 582.2 ps (clk) and 560.5 ps (axil_clk) at SS, flat | `metrics22` (`release_build_8`) |
-| clock spread across both levels | at most 100 ps | clk 106.3 ps at SS (missed, from `u_feed1`'s early parser input registers, which bf3517c delays) and 82.0 ps at FF; axil_clk 18.6 ps (SS) and 10.1 ps (FF) | `metrics22` |
-| flat setup and hold across both levels | WNS at least 0 | setup +1.2 ps (SS); hold +14.0 ps (SS) and -3.2 ps (FF, 3 endpoints, missed), from the top's line station registers into `u_feed0`'s parser input registers, in both modes | `metrics22` |
-| IR drop, both levels | 3% together | 2.695% | `metrics22` |
-| idle power against full load | at most 15% at SS | 12.85% at SS, 4.84% at TT | `metrics22` |
-| flops behind clock gates | at least 90% | 99.96% (partition), 93.15% (top) | `metrics22` |
-| SLVT share | at most 28% at each level | 9.62% (partition), 0.00% (top) | `metrics22` |
-| no control output unknown after reset (four-state) | none | none on the RTL and on the routed netlists (20 control outputs known in 165 samples each); every chain of both levels flushes | `make scan-checks` in `release_build_8` |
-| no output bit floating (four-state); scan outputs low in the RTL | none | none on the RTL: 629 output bits driven and `scan_out` low in 224 samples, 64 of them shifting; not yet run on routed netlists | `make ports-rtl` in `ports_rtl_1` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable (among them `record`, which a recording run does not judge) | `feed_signoff_20` on `feed_route_17`, ae0a262 (`release_build_9`) |
+| partition setup and hold, routed | WNS at least 0 | +7.17 ps (setup, SS), +1.78 ps (hold, FF), +27.8 ps (hold, SS) | `feed_signoff_20` |
+| partition die | at most 25,900 um2 | 25,895.2 um2 (160.92 x 160.92 um) | `feed_signoff_20` |
+| partition cells | 92,000 ceiling (46,000 planned) | 44,302 counted by the size check | `feed_signoff_20` |
+| partition clock-pin slew | at most 60 ps at TT | 58.29 ps | `feed_signoff_20` |
+| partition port registers of clk, spread from their mean | at most 50 ps | 39.9 ps at SS | `feed_signoff_20` |
+| IR drop, partition | at most 0.5% | 0.439% | `feed_signoff_20` |
+| partition utilization | 54% at the start | 54.03% at the start, 63.71% as built | `metrics23` (`release_build_9`) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, `levels` among them on the partition's passing verdict; five not applicable (among them `record`) | `top_signoff_20` on `top_route_24`, ae0a262 (`release_build_9`) |
+| top setup and hold, routed | WNS at least 0 | +18.8 ps (setup, SS), +3.38 ps (hold, FF), +8.0 ps (hold, SS) | `top_signoff_20` |
+| top die | at most 139,500 um2 | 139,169.7 um2 (374.87 x 371.25 um) | `top_signoff_20` |
+| top's own cells | 38,000 ceiling (19,000 planned) | 19,045 in synthesis, 34,837 placed | `top_signoff_20` |
+| top clock-pin slew | at most 60 ps at TT | 26.14 ps | `top_signoff_20` |
+| IR drop, top | at most 2.5% | 2.267% | `top_signoff_20` |
+| power, workload | | 56.01 mW (partition), TT; 283.97 mW for both levels | `feed_signoff_20`; `top_signoff_20` |
+| clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 586.8 ps (clk) and 557.5 ps (axil_clk) at SS, flat | `metrics23` |
+| clock spread across both levels | at most 100 ps | clk 90.1 ps at SS and 80.3 ps at FF; axil_clk 17.9 ps (SS) and 9.3 ps (FF) | `metrics23` |
+| flat setup and hold across both levels | WNS at least 0 | setup +7.2 ps (SS); hold +8.0 ps (SS) and -8.0 ps (FF, TNS -137.9 ps, 47 endpoints, missed), from the top's line station registers into the parser input registers of `u_feed0` and `u_feed2`, in both modes | `metrics23` |
+| IR drop, both levels | 3% together | 2.267% + 0.439% = 2.706% | `metrics23` |
+| idle power against full load | at most 15% at SS | 12.84% at SS, 4.83% at TT | `metrics23` |
+| flops behind clock gates | at least 90% | 99.96% (partition), 93.15% (top) | `metrics23` |
+| SLVT share | at most 28% at each level | 9.57% (partition), 0.00% (top) | `metrics23` |
+| no control output unknown after reset (four-state) | none | none on the RTL and on the routed netlists (20 control outputs known in 165 samples each); every chain of both levels flushes | `make scan-checks` in `release_build_9` |
+| no output bit floating (four-state); scan outputs low in the RTL | none | none: 629 output bits driven in 224 samples (64 shifting) on the RTL and on the routed netlists; `scan_out` low in all 224 on the RTL | `make scan-checks` in `release_build_9` (`ports_netlist_1`); `make ports-rtl` in `ports_rtl_1` |
 
 The figures of release 1.0 (commit 9c3c2f2), the last design signed off,
 follow.
@@ -126,12 +124,25 @@ sign-off bench, and `signoff/pending`, `bench_misses`).
 The repaired design is not signed off. The statement of work calls it
 signed off only when one `make signoff` run from a clean checkout gives
 SIGNOFF PASS at both levels and every own check passes on the same
-databases. No such run has passed yet. The last release 1.0 layout that
-passed sign-off at both levels is that of 9c3c2f2, below. The two runs at
-the current RTL, each `make signoff SIGNOFF_FLAGS=--record` on a fresh
-clone with an empty build folder, and the partition built after them
-(record `release_build_7`) gave:
+databases. The last release 1.0 layout that passed sign-off at both levels
+is that of 9c3c2f2, below. The runs at the current RTL, each `make signoff
+SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder, and
+the partition built between them (records `release_build_7` and
+`release_build_9`) gave:
 
+- `release_build_9` at ae0a262 (02:48 to 06:27 UTC, 218 min): SIGNOFF PASS
+  for the partition (`feed_signoff_20`, 28 checks) and for the top
+  (`top_signoff_20`, 29 checks, `levels` among them). The partition's
+  figures equal those of `feed_route_16` to the last digit, and its routed
+  picture is the same file. The own checks (`metrics23`) passed but one:
+  flat hold at FF missed by 8.0 ps on 47 endpoints (TNS -137.9 ps), from
+  the top's line station registers into the parser input registers of
+  `u_feed0` and `u_feed2`, in both modes, which the top's sign-off times
+  through the partition's views (its worst hold +3.38 ps at FF). The
+  `clk` spread across both levels passed at 90.1 ps (SS). Every chain
+  flushed, both four-state simulations passed on the RTL and on the routed
+  netlists, and the hand-off set read back (marked DIRTY, since the
+  recording run rewrote `runs/signoff.csv` in its checkout first).
 - `release_build_7` at 7f0ed7c (from 14:54 UTC): the partition's sign-off
   (`feed_signoff_17`) failed slack (hold -0.7 ps at FF from `scan_in[1]`
   to a chain's first flop) and clocks (42 `u_regs.line_count` flops 53.6
@@ -164,8 +175,8 @@ clone with an empty build folder, and the partition built after them
   `release_build_8` in a clone of its own, where any sink with open outputs
   counts as a dummy load: SIGNOFF PASS for the partition
   (`feed_signoff_19`, 29 checks), port registers within 39.9 ps of their
-  mean at SS, hold +1.78 ps at FF. No top has been built on it yet, and
-  no clean `make signoff` has run at bf3517c.
+  mean at SS, hold +1.78 ps at FF; `release_build_9` rebuilt it with the
+  same figures.
 
 Release 1.0 is made at commit 9c3c2f2 (release notes, 'Release 1.0'). Both
 levels are signed off with the release bars in `release_build_2`, `make
@@ -197,8 +208,8 @@ buffer ahead of a late gated branch is bypassed, a leaf more than 20 ps
 ahead of the mean gets delay buffers whatever dummy load the builder hung
 on it, and the spacing weighs the distance to a buffer's loads. The
 global-route stage repairs hold with 15 ps more margin at the scan inputs'
-first flops. In `feed_route_16` its static drop is 0.439% and its port
-registers arrive within 39.9 ps of their mean at SS. The ECO stage
+first flops. In `feed_route_17` (`release_build_9`) its static drop is
+0.439% and its port registers arrive within 39.9 ps of their mean at SS. The ECO stage
 reads the SDC on the extracted
 parasitics, mends the last hold misses by threshold swaps, and takes a
 flop that launches a hold miss one threshold slower where its output keeps
@@ -213,8 +224,8 @@ SS and in shift, and slew at SS and FF in two rounds with a full route
 after each, and its route fix stage, whose list is empty, routes listed
 nets again alone. The partition grid's halo keeps the top's M5 and M6
 straps 1.08 um off the partitions' north and south edges. In
-`top_route_23` every chain of both levels flushes (`make scan-checks`,
-`release_build_8`).
+`top_route_24` every chain of both levels flushes (`make scan-checks`,
+`release_build_9`).
 
 Release 1.0's last top build is `top_route_16` on `feed_route_8`
 (`top_signoff_12`, 29 checks passing at checkout 91eb11d; own checks
@@ -273,25 +284,20 @@ left undriven, which a two-state bench reads as the 0 that the RTL gives.
 The repaired design is not signed off (see 'Status'). What is open, and
 what is close to its limit:
 
-- No `make signoff` from a clean checkout has passed at the current RTL.
-  The partition passes its sign-off at bf3517c (`feed_signoff_19`), but
-  only as built from the placement of `release_build_8`, and no top has
-  been built on it. The top has been signed off only as far as its own
-  checks go (`top_signoff_19`, on the partition of `release_build_8`,
-  which failed its clocks check).
+- Flat hold across both levels misses at FF by 8.0 ps on 47 endpoints
+  (TNS -137.9 ps), from the top's line station registers into the parser
+  input registers of `u_feed0` and `u_feed2`, in both modes (`metrics23`,
+  `release_build_9`; -3.2 ps on 3 in `metrics22`), while both levels'
+  sign-offs pass, the top's timing them through the partition's views
+  (its worst hold +3.38 ps at FF). The partition's port registers of `release_build_9`
+  arrive later than those of `release_build_8` (bf3517c), which takes
+  hold margin from these paths; the top ECO gives extra hold margin only
+  at the registers that partition outputs reach (`signoff/pending`,
+  `own_flat_timing`). Flat setup passes by 7.2 ps at SS, and this is the
+  one own check that keeps the repaired design from being signed off.
 - The partition's hold slack is +1.78 ps at FF and its clock-pin slew
-  58.29 ps against 60 (`feed_signoff_19`), and its die is 25,895.2 um2
+  58.29 ps against 60 (`feed_signoff_20`), and its die is 25,895.2 um2
   against 25,900, so the loss records can take no more logic.
-- Flat hold across both levels missed at FF by 3.2 ps on 3 endpoints, from
-  the top's line station registers into `u_feed0`'s parser input
-  registers, in both modes (`metrics22`; -0.5 ps on 5 in `metrics21`),
-  while the top's sign-off passes them through the partition's views. The
-  earlier miss at `u_feed2`'s egress outputs is gone with the top ECO's
-  20 ps of extra hold at the registers that partition outputs reach
-  (+14.0 ps at SS). The clock spread across both levels missed at SS
-  (106.3 ps) on the early parser input registers of `release_build_8`'s
-  partition, which bf3517c delays (`signoff/pending`, `own_flat_timing`
-  and `own_clock_tree`). Flat setup passes by 1.2 ps at SS.
 - The top's global route leaves an overflow after its repair beside the
   line ports on the west edge, where hold buffers stand in chains to the
   line-input registers of line stations 0 and 2, and the detailed router
