@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 BUILD      := build
 THREADS    ?= 4
 
-.PHONY: all test model bench-misses signoff clean-ci
+.PHONY: all test model signoff clean-ci
 
 all: feed-place top-floorplan
 
@@ -31,8 +31,3 @@ signoff:
 model:
 	bash model/run_models.sh $(BUILD)/model
 
-# Testbench cases that the design still fails, outside CI
-BENCH_MISSES ?= line_misses_both
-
-bench-misses:
-	THREADS=$(THREADS) bash scripts/bench_case.sh $(BUILD)/bench_misses $(BENCH_MISSES)

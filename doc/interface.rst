@@ -317,42 +317,44 @@ A message that a line loses for space (counted in that line's
 ``OVERFLOW``) can no longer arrive on that line. A line must carry the
 messages of a unit in increasing sequence order, with any number missing,
 so a line whose head of unit u is ahead of E[u] can no longer deliver E[u]
-either. Each line marks some stored messages in its queue and keeps, for
-each unit, a run of consecutive sequences lost for space:
+either. A line's losses of a unit between two of its stored messages of
+that unit form a span, which runs from one past the earlier stored message
+to one below the later. Every sequence in a span counts as lost on that
+line, one that the line never carried included. The spans are recorded as
+follows:
 
-* A stored message is marked when every message of the unit that arrived on
-  that line since the unit's previous stored message was lost, and their
-  sequences run one by one from one past that message to one below the
-  marked one. Every sequence between the two stored messages was then lost
-  on that line. A message that the line never carried stops the mark.
-* A lost sequence one past the run's last extends the run.
-* Any other lost sequence starts a new run if the line has none, if E[u] has
-  passed the old run's last, or if a mark has closed the old run, that is,
-  a message one past the run's last was marked. It is not recorded
-  otherwise.
-* The tests of a mark and of its closing compare bits 15:0 of the
-  sequences. The extension of a run compares all 40 bits.
+* The open span, after the line's last stored message of the unit, is held
+  in registers for each line and unit. Before the first stored message of
+  the unit since a clear, it begins at its first loss.
+* The stored message that closes a span is marked in the queue.
+* A lost or stored message whose sequence is not ahead of the line's last
+  arrival of the unit leaves the span unchanged.
 
-E[u] is lost on a line when it lies inside that line's run, or when the
-line's head is a marked message of unit u whose verdict is ahead. E[u] is
-passed on a line when it is lost there or when the line's head is a message
-of unit u whose verdict is ahead. When E[u] of a waiting unit is lost on one
+E[u] is lost on a line when it lies inside that line's open span, or when
+the line's head is a marked message of unit u whose verdict is ahead,
+because the stored message before it is already behind E[u]. E[u] is passed
+on a line when it is lost there or when the line's head is a message of
+unit u whose verdict is ahead. When E[u] of a waiting unit is lost on one
 line and lost or passed on the other, a gap is declared without the timer
 or a pass. E[u] then moves to the lower of the two lines' ends, which is one
-past the run's last sequence, or the head's sequence. A sequence that
-neither line lost, a true gap, waits for the timer. The event counts the
-skipped sequences as above. This happens within 8 cycles of E[u] becoming
-lost and passed so, once the previous gap event has been accepted. A load
-of E[u] or a disable of the unit clears its runs, and the marks of the unit
-already queued at that time are not used until that line's queue has been
-empty.
+past the open span's last loss, or the head's sequence. Every sequence that
+a line lost for space is therefore skipped without the timer once the other
+line has lost or passed it, whatever either line never carried among or
+before the losses. A sequence that neither line carried is skipped with the
+losses when it lies inside a span of one line and the other line has lost
+or passed it, since neither line can still deliver it. Outside every span
+such a sequence is a true gap, and it waits for the timer. The event counts
+the skipped sequences as above. This happens within 8 cycles of E[u]
+becoming lost and passed so, once the previous gap event has been accepted.
+A load of E[u] or a disable of the unit clears its spans, and the marks of
+the unit already queued at that time are not used until that line's queue
+has been empty.
 
-A run in a line's registers is the only record of losses that no mark can
-cover, where a message the line never carried stands next to them. While it
-is held, a later loss of the unit on that line that is neither next to it
-nor closed by a mark is not recorded. The other line's record or head then
-decides, and when neither line holds such a sequence as lost, it waits for
-the timer.
+A mark is read at the line's head only, and only a head of unit u shows
+that a line has passed E[u]. While a line's head is a message of another
+unit, E[u] counts as neither lost nor passed on that line from its queue,
+so a unit whose E[u] lies in a closed span waits for that head to move or
+for its timer.
 
 A load of E[u] from the registers stalls resolution in that cycle and the
 next, and the heads' verdicts are formed again in the cycle after, so a load

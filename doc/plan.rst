@@ -205,26 +205,28 @@ once E reaches them they would be a new true gap, whose wait would fill the
 queues again. The losses of one wait need not form one run on each line. As
 a queue frees one entry at a time, the line stores one message and loses the
 next few, and a later wait can begin before E has passed the first wait's
-losses. A message missing on one line can also stand among them. Each line
-therefore marks a stored message in its queue when every arrival of the
-unit since the previous stored one was lost, one sequence after another,
-and holds one run of losses in registers for the losses that no mark can
-cover. A line's head of the unit ahead of E shows that the line has passed
-E, because a line carries a unit's messages in order. A unit whose E is
-lost on one line and lost or passed on the other skips to the nearer end
-within 8 cycles, with a gap event, without a timeout (interface
-specification, 'Gaps'). So a message missing on one line among the losses
-is skipped with them, while a message that neither line carried still waits
-for the timer. A wait that outlasts the queues thus costs the messages of
-that wait alone, and after a host stall past its tolerance the loss is that
-of the stall alone. The feed delivers every message again once the backlog
-has drained. The mark takes the queue word's spare bit.
+losses. Messages missing on either line can also stand among the losses or
+before them. Each line therefore records its losses of a unit as spans,
+each running from one past a stored message to one below the next stored
+message, and every sequence in a span counts as lost on that line. The open
+span, after the last stored message, is held in registers, and the stored
+message that closes a span is marked in its queue. A line's head of the
+unit ahead of E shows that the line has passed E, because a line carries a
+unit's messages in order. A unit whose E is lost on one line and lost or
+passed on the other skips to the nearer end within 8 cycles, with a gap
+event, without a timeout (interface specification, 'Gaps'). So every
+message lost for space is skipped without the timer, in any number and
+whatever either line missed among or before the losses, while a message
+that neither line carried outside every span still waits for the timer. A
+wait that outlasts the queues thus costs the messages of that wait alone,
+and after a host stall past its tolerance the loss is that of the stall
+alone. The feed delivers every message again once the backlog has drained.
+The mark takes the queue word's spare bit, and the open span takes two
+40-bit registers and two flags per line and unit.
 
-One case is not met. A line holds one run that no mark closes, so when each
-line misses a different message among the same wait's losses, the losses
-from the later of the two misses on are recorded on neither line, and the
-unit waits for the timer a second time. The partition has no area left
-for a second run register (its die is within 5 um2 of its outline).
+With several units on a line, a mark is read only when its message is at
+the line's head. A unit whose E lies in a closed span behind another unit's
+waiting head therefore waits for that head or for its own timer.
 
 4.3 Host stalls
 -------------------------------------------------------------------------------

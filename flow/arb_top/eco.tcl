@@ -94,6 +94,23 @@ proc read_phase_constraints {} {
         # count the core inputs' minimum delay 12 ps early to cover that.
         set_input_delay {*}$reference -min -12 [get_ports {line* ts_value* host_tready}]
     }
+    if {$::phase eq "hold"} {
+        # The partition's views leave out the 5% derate on its data and clock
+        # paths, so they ask less hold of an input than the routed partition
+        # needs (line inputs 16.5 ps at FF, view_error_2). Flat timing of
+        # both levels read hold from the line stations into the parsers'
+        # input registers of u_feed0 and u_feed2 at -8.0 ps at FF where the
+        # top, on the views, read them met (metrics23 and top_signoff_20,
+        # release_build_9). The fast hold sessions therefore ask 16 ps more
+        # hold at every partition input, on top of the clock's 8 ps and the
+        # session's margin.
+        set partition_clocks [get_pins -quiet u_feed*/clk]
+        if {[llength $partition_clocks] != 4} {
+            error "eco: [llength $partition_clocks] partition clock pins found, not 4"
+        }
+        set_clock_uncertainty -hold 24 $partition_clocks
+        puts "eco: 24 ps of hold uncertainty at the 4 partition clock pins"
+    }
     if {$::phase in {slowhold shifthold}} {
         # The partition's views are optimistic on its outputs' hold, by up to
         # 25 ps at FF against the routed partition (view_error_2), and flat

@@ -801,27 +801,19 @@ module seq_arbiter #(
   end
 
   // ---------------------------------------------------------------------------
-  // Runs lost for space
+  // Spans lost for space
   // ---------------------------------------------------------------------------
 
-  // A sequence that a line lost for space can no longer arrive on it, and a
-  // line carries a unit's messages in increasing order. So an E that one
-  // line lost and the other lost or passed, with a head of the unit ahead of
-  // it, is skipped without waiting for the timer. A sequence that neither
-  // line lost still waits. Each line marks, per unit, a stored message when
-  // every arrival of the unit since its previous stored message was lost,
-  // each one past the one before, starting one past that message. Each line
-  // also holds, per unit, one run of consecutive losses in registers, so
-  // that a run beside a message the line never carried, which no mark may
-  // close, is still known. A loss that does not extend the run starts a new
-  // one when E has passed the old run or a mark has closed it, and is
-  // dropped otherwise. A marked head of the unit ahead of E shows E as lost,
-  // because the message stored before it is already behind E. E then moves
-  // to the lower of the two lines' ends. The contiguity tests compare 16
-  // bits. The membership test and the lower end take two registered stages,
-  // each kept only while E of the unit does not change, and the distance is
-  // taken in the declaration's first cycle.
-  logic [NUM_UNITS-1:0] run_clear;
+  // A line's losses of a unit between two of its stored messages form a
+  // span, from one past the earlier stored message to one below the later,
+  // and every sequence in it counts as lost on that line, since the line
+  // carries the unit in order and can deliver none of them. The open span
+  // is held in registers, and the stored message that closes a span is
+  // marked in the queue. An E lost on one line and lost or passed on the
+  // other moves to the lower of the two lines' ends without the timer. The
+  // membership test and the lower end take two registered stages, each kept
+  // only while E of the unit does not change.
+  logic [NUM_UNITS-1:0] span_clear;
   logic [NUM_UNITS-1:0] lost_both;
   logic [7:0][39:0]     jump_next_all;
   logic                 lost_valid [LINES];
@@ -830,8 +822,7 @@ module seq_arbiter #(
   logic [39:0]          lost_next [LINES];
   logic [2:0]           push_unit [LINES];
   logic [39:0]          push_seq [LINES];
-  logic [15:0]          push_next [LINES];
-  logic [15:0]          arrival_after [LINES];
+  logic [39:0]          push_next [LINES];
   logic [NUM_UNITS-1:0] push_mark [LINES];
   logic                 occupied [LINES];
 
@@ -855,11 +846,7 @@ module seq_arbiter #(
     assign lost_next[line] = lost_seq[line] + 40'd1;
     assign push_unit[line] = push_desc[line][22:20];
     assign push_seq[line]  = push_desc[line][62:23];
-    assign push_next[line] = push_seq[line][15:0] + 16'd1;
-
-    // A line never stores and loses in the same cycle, because a block takes
-    // at least two beats, so the units share one select.
-    assign arrival_after[line] = push_write[line] ? push_next[line] : lost_next[line][15:0];
+    assign push_next[line] = push_seq[line] + 40'd1;
   end
 
   assign queue_a_push_after_loss = |push_mark[0];
@@ -876,22 +863,17 @@ module seq_arbiter #(
     /* verilator lint_on UNUSEDSIGNAL */
     logic [39:0]  jump_next;
 
-    assign run_clear[unit] = (expected_load && (expected_load_unit == 3'(unit))) || !unit_enable[unit];
+    assign span_clear[unit] = (expected_load && (expected_load_unit == 3'(unit))) || !unit_enable[unit];
 
-    for (genvar line = 0; line < LINES; line++) begin : g_run
-      logic         run_valid;
-      logic [39:0]  run_first;
-      logic [39:0]  run_next;
-      logic         run_marked;
-      logic         after_store;
-      logic         lost_chain;
-      logic [15:0]  arrival_next;
+    for (genvar line = 0; line < LINES; line++) begin : g_span
+      logic         stored_any;
+      logic         span_open;
+      logic [39:0]  span_first;
+      logic [39:0]  span_next;
       logic         lost_here;
       logic         store_here;
-      logic         extend;
-      logic         chained;
-      logic         passed;
-      logic         start;
+      logic         lost_ahead;
+      logic         store_ahead;
       logic         mark_stale;
       logic         in_held;
       logic         head_ahead;
@@ -899,70 +881,67 @@ module seq_arbiter #(
       /* verilator lint_off UNUSEDSIGNAL */
       logic [39:0]  from_first;
       logic [39:0]  from_next;
+      logic [39:0]  lost_from_next;
+      logic [39:0]  lost_from_first;
+      logic [39:0]  push_from_first;
       /* verilator lint_on UNUSEDSIGNAL */
 
       assign lost_here  = lost_valid[line] && (lost_unit[line] == 3'(unit));
       assign store_here = push_write[line] && (push_unit[line] == 3'(unit));
-      assign extend     = run_valid && (lost_seq[line] == run_next);
-      assign chained    = (after_store || lost_chain) && (lost_seq[line][15:0] == arrival_next);
-      assign passed     = !run_valid || !from_next[39];
-      assign start      = !extend && (passed || run_marked);
 
-      // after_store: the unit's last arrival on the line was stored.
-      // lost_chain: every arrival since the last stored one was lost, each
-      // one past the one before. run_marked: a mark closes the run.
+      // A loss or a store behind the line's last arrival of the unit leaves
+      // the span as it is, so a repeat can neither shorten a span nor close
+      // it. The order is the sign of the 40-bit difference, as for E.
+      assign lost_from_next  = lost_seq[line] - span_next;
+      assign lost_from_first = lost_seq[line] - span_first;
+      assign push_from_first = push_seq[line] - span_first;
+      assign lost_ahead      = lost_here && (span_open ? !lost_from_next[39] : (!stored_any || !lost_from_first[39]));
+      assign store_ahead     = store_here && (!stored_any || !push_from_first[39]);
+
+      // Open span
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          run_valid   <= 1'b0;
-          run_marked  <= 1'b0;
-          after_store <= 1'b0;
-          lost_chain  <= 1'b0;
-        end else if (run_clear[unit]) begin
-          run_valid   <= 1'b0;
-          run_marked  <= 1'b0;
-          after_store <= 1'b0;
-          lost_chain  <= 1'b0;
-        end else if (store_here) begin
-          after_store <= 1'b1;
-          lost_chain  <= 1'b0;
-          if (push_mark[line][unit] && (push_seq[line][15:0] == run_next[15:0]))
-            run_marked <= 1'b1;
-        end else if (lost_here) begin
-          after_store <= 1'b0;
-          lost_chain  <= chained;
-          if (start) begin
-            run_valid  <= 1'b1;
-            run_marked <= 1'b0;
-          end
+          stored_any <= 1'b0;
+          span_open  <= 1'b0;
+        end else if (span_clear[unit]) begin
+          stored_any <= 1'b0;
+          span_open  <= 1'b0;
+        end else if (store_ahead) begin
+          stored_any <= 1'b1;
+          span_open  <= 1'b0;
+        end else if (lost_ahead) begin
+          span_open  <= 1'b1;
         end
       end
 
+      // With no message stored since the clear, the span starts at its first
+      // loss, since E may lie below every sequence that the line carried.
       always_ff @(posedge clk) begin
-        if (lost_here && start)
-          run_first <= lost_seq[line];
-        if (lost_here && (extend || start))
-          run_next <= lost_next[line];
-        if (store_here || lost_here)
-          arrival_next <= arrival_after[line];
+        if (store_ahead)
+          span_first <= push_next[line];
+        else if (lost_ahead && !span_open && !stored_any)
+          span_first <= lost_seq[line];
+        if (lost_ahead)
+          span_next <= lost_next[line];
       end
 
-      // Marks of the unit queued before a clear of its runs are not used
+      // Marks of the unit queued before a clear of its spans are not used
       // until the queue has emptied.
       always_ff @(posedge clk) begin
         if (!rst_n)
           mark_stale <= 1'b0;
-        else if (run_clear[unit])
+        else if (span_clear[unit])
           mark_stale <= occupied[line] || push_write[line];
         else if (!occupied[line])
           mark_stale <= 1'b0;
       end
 
-      assign push_mark[line][unit] = store_here && lost_chain && (push_seq[line][15:0] == arrival_next);
+      assign push_mark[line][unit] = store_ahead && span_open && stored_any;
 
       // first <= E < next, with the signs of the 40-bit differences
-      assign from_first = expected_seq[unit][39:0] - run_first;
-      assign from_next  = expected_seq[unit][39:0] - run_next;
-      assign in_held    = run_valid && !from_first[39] && from_next[39];
+      assign from_first = expected_seq[unit][39:0] - span_first;
+      assign from_next  = expected_seq[unit][39:0] - span_next;
+      assign in_held    = span_open && !from_first[39] && from_next[39];
 
       // Head of the unit ahead of E, and marked
       assign head_ahead = head0_valid[line] && head0_onehot[line][unit] && verdict_valid[line] && !verdict_skip[line] && !verdict_match[line] && !verdict_behind[line];
@@ -970,7 +949,7 @@ module seq_arbiter #(
 
       assign lost_on[line] = in_held || head_lost;
       assign gone_on[line] = in_held || head_ahead;
-      assign next_of[line] = in_held ? run_next : head0_desc[line][62:23];
+      assign next_of[line] = in_held ? span_next : head0_desc[line][62:23];
     end
 
     assign inside_both = (lost_on[0] || lost_on[1]) && gone_on[0] && gone_on[1];
@@ -982,7 +961,7 @@ module seq_arbiter #(
       if (!rst_n)
         stage_fresh <= 1'b0;
       else
-        stage_fresh <= inside_both && !change[unit] && !run_clear[unit];
+        stage_fresh <= inside_both && !change[unit] && !span_clear[unit];
     end
 
     always_ff @(posedge clk) begin
@@ -994,7 +973,7 @@ module seq_arbiter #(
       if (!rst_n)
         lost_both[unit] <= 1'b0;
       else
-        lost_both[unit] <= stage_fresh && !change[unit] && !run_clear[unit];
+        lost_both[unit] <= stage_fresh && !change[unit] && !span_clear[unit];
     end
 
     assign jump_next_all[unit] = jump_next;
