@@ -884,6 +884,7 @@ module seq_arbiter #(
       logic [39:0]  lost_from_next;
       logic [39:0]  lost_from_first;
       logic [39:0]  push_from_first;
+      logic [39:0]  push_from_next;
       /* verilator lint_on UNUSEDSIGNAL */
 
       assign lost_here  = lost_valid[line] && (lost_unit[line] == 3'(unit));
@@ -895,8 +896,9 @@ module seq_arbiter #(
       assign lost_from_next  = lost_seq[line] - span_next;
       assign lost_from_first = lost_seq[line] - span_first;
       assign push_from_first = push_seq[line] - span_first;
+      assign push_from_next  = push_seq[line] - span_next;
       assign lost_ahead      = lost_here && (span_open ? !lost_from_next[39] : (!stored_any || !lost_from_first[39]));
-      assign store_ahead     = store_here && (!stored_any || !push_from_first[39]);
+      assign store_ahead     = store_here && (span_open ? !push_from_next[39] : (!stored_any || !push_from_first[39]));
 
       // Open span
       always_ff @(posedge clk) begin
