@@ -855,11 +855,16 @@ module seq_arbiter #(
   for (genvar unit = 0; unit < NUM_UNITS; unit++) begin : g_lost
     logic         lost_on [LINES];
     logic         gone_on [LINES];
-    logic [39:0]  next_of [LINES];
+    logic         held_on [LINES];
+    logic [39:0]  span_end [LINES];
+    logic [39:0]  head_seq [LINES];
     logic         inside_both;
     logic         stage_fresh;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [39:0]  next_order;
+    logic [39:0]  order_spans;
+    logic [39:0]  order_span_head;
+    logic [39:0]  order_head_span;
+    logic [39:0]  order_heads;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [39:0]  jump_next;
 
@@ -951,11 +956,19 @@ module seq_arbiter #(
 
       assign lost_on[line] = in_held || head_lost;
       assign gone_on[line] = in_held || head_ahead;
-      assign next_of[line] = in_held ? span_next : head0_desc[line][62:23];
+      assign held_on[line]  = in_held;
+      assign span_end[line] = span_next;
+      assign head_seq[line] = head0_desc[line][62:23];
     end
 
     assign inside_both = (lost_on[0] || lost_on[1]) && gone_on[0] && gone_on[1];
-    assign next_order  = next_of[0] - next_of[1];
+
+    // Each line's end is its open span's or its head's. The four orders are
+    // formed beside the membership test, which only selects among them.
+    assign order_spans     = span_end[0] - span_end[1];
+    assign order_span_head = span_end[0] - head_seq[1];
+    assign order_head_span = head_seq[0] - span_end[1];
+    assign order_heads     = head_seq[0] - head_seq[1];
 
     // Stage 1: membership and the lower end, E lost on one line and passed
     // on the other
@@ -967,7 +980,12 @@ module seq_arbiter #(
     end
 
     always_ff @(posedge clk) begin
-      jump_next <= next_order[39] ? next_of[0] : next_of[1];
+      case ({held_on[0], held_on[1]})
+        2'b11:   jump_next <= order_spans[39] ? span_end[0] : span_end[1];
+        2'b10:   jump_next <= order_span_head[39] ? span_end[0] : head_seq[1];
+        2'b01:   jump_next <= order_head_span[39] ? head_seq[0] : span_end[1];
+        default: jump_next <= order_heads[39] ? head_seq[0] : head_seq[1];
+      endcase
     end
 
     // Stage 2: E unchanged since the membership was taken
