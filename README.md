@@ -39,7 +39,7 @@ function checks of both levels. Every layout figure below comes from
 | keep-up ratio (resolved over offered) | at least 0.999 | 1.000 | same |
 | latency, last line word to first host word | 22 cycles | 12 cycles | same |
 | one true gap at 18% of the line rate | the missing message alone | none lost, one gap event of count 1 | bench `test=gaps` (`true_gaps`), same |
-| one true gap at half and at 70% of the line rate | the loss of the first wait alone | losses and gap events stop after the first wait, at every position of the missing message, and with a message missing on one line just past a full queue or among the losses of the wait (one or two on one line); missed with one message missing on each line among the same losses (`line_misses_both`, a second wait and about 160 more messages lost on each line) | bench `test=recovery` (`lost_runs`, `run_starts`) and `test=skew` (`line_misses`), same; `make bench-misses` at cbfcfcc (`line_misses_both_1`) |
+| one true gap at half and at 70% of the line rate | the loss of the first wait alone | losses, gap events and pauses longer than the timeout stop after the first wait, at every position of the missing message, with messages missing on either line or on both among or before the losses of the wait (up to two on each line), and with four such true gaps in one stream | bench `test=recovery` (`lost_runs`, `run_starts`), `test=skew` (`line_misses`), `test=drain` (`line_misses_both`), `test=blocks19` (`both_line_misses`) and `test=stalls` (`repeated_line_misses`), same |
 | line and branch coverage | at least 90% | 99.89% and 99.38% (partition), 99.17% and 98.64% (top) | function checks, CI rehearsal at ae0a262, and `feed_signoff_20`, `top_signoff_20` |
 | mutants caught | 26 of 30 | 26 of 30 and 19 of 20 in control logic (partition), 27 of 30 and 18 of 20 (top) | same |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable (among them `record`, which a recording run does not judge) | `feed_signoff_20` on `feed_route_17`, ae0a262 (`release_build_9`) |
@@ -110,16 +110,15 @@ slave's readies, valids and `axil_irq` are forced low in reset from gate
 registers on `clk`, whose two-cycle paths to the outputs `make
 proof-gates` proves. A response offered when a core reset alone arrives
 stays offered until it is taken. `GAP_TIMEOUT` resets to 1,024. Each line
-marks a stored message when every arrival of its unit since the previous
-stored one was lost, one after another, and holds in registers one run of
-losses that no mark can cover. A unit skips a sequence that one line lost
-and the other lost or passed (its head of the unit is ahead) without
-waiting for the timer, while a sequence that neither line lost waits for it
-(interface specification, 'Gaps'). Each fault has a test that fails on the
-RTL before its repair and passes after it. One case is not met: with one
-message missing on each line among the same losses, the unit waits a
-second time (`line_misses_both`, run by `make bench-misses` outside the
-sign-off bench, and `signoff/pending`, `bench_misses`).
+records its losses of a unit as spans between its stored messages: the open
+span in registers, and each closed span as a mark on the stored message
+that ends it. Every sequence in a span counts as lost on that line, so a
+unit skips a sequence that one line lost and the other lost or passed (its
+head of the unit is ahead) without waiting for the timer, whatever either
+line never carried among or before the losses, while a sequence that
+neither line carried outside every span waits for it (interface
+specification, 'Gaps'; record `loss_spans_1`). Each fault has a test that
+fails on the RTL before its repair and passes after it.
 
 The repaired design is not signed off. The statement of work calls it
 signed off only when one `make signoff` run from a clean checkout gives
@@ -277,7 +276,6 @@ left undriven, which a two-state bench reads as the 0 that the RTL gives.
 | `make metrics-selftest` | each own check on a bad input, which must fail |
 | `make proof-gates` | the proof of the two-cycle paths from the slave's gate registers, with `make proof-gates-broken` failing on a broken copy (both in CI) |
 | `make model` | the Murphi protocol models, outside CI |
-| `make bench-misses` | the top-level testbench on the cases that the design still fails (`line_misses_both`, or those named in `BENCH_MISSES`), outside CI |
 
 ## Open items
 
@@ -310,19 +308,14 @@ what is close to its limit:
   groups in the parsers and the arbiter. It passed in `feed_signoff_17`,
   `feed_signoff_18` and `feed_signoff_19`, the first two beside the top's
   layout.
-- The loss marks compare bits 15:0 of sequences, so a line that skips
-  exactly a multiple of 65,536 sequences next to a run could mark a
-  message wrongly. Marks queued before a load of E or a disable of their
-  unit are not used until that queue has been empty. The skip of a
-  sequence passed on one line relies on each line carrying a unit's
-  messages in increasing order (interface specification, 'Gaps').
-- With one message missing on each line inside the losses of a true
-  gap's wait, the higher of the two is recorded as lost on neither line,
-  so the unit waits for the gap timer a second time and each line loses
-  about 160 more messages. The case `line_misses_both` fails on every
-  feed and runs under `make bench-misses` (`signoff/pending`,
-  `bench_misses`). A second run register per line and unit would mend it,
-  and the partition has no area left for one.
+- Marks queued before a load of E or a disable of their unit are not used
+  until that queue has been empty. The skip of a sequence passed on one
+  line relies on each line carrying a unit's messages in increasing order
+  (interface specification, 'Gaps').
+- A mark is read only when its message is at the line's head. With several
+  units on a line, a unit whose E lies in a closed span behind another
+  unit's waiting head waits for that head or for its own timer. No case
+  holds several units at full load with losses (record `loss_spans_1`).
 - The cases of the loss records read counters at fixed cycles that follow
   from this design's queue timing, and `run_starts` reaches its target
   only with line A's miss exactly one past its full queue (record
