@@ -100,6 +100,16 @@ one event, so the cases no longer count the gap events of skips over lost
 messages (``line_misses`` gave two events per feed by the end of each
 backlog where the old rule gave three).
 
+The partition's mutant check at e5810c3 (``span_mutants_1``) caught 25 of 30
+against 26: the order of line A's open-span end and line B's head survived
+with bit 16 of the span end stuck at 1. The case ``span_ends`` (run
+``registers``) holds line A's last losses as an open span while line B's
+head lies above its end, and line A delivers the messages between after a
+pause. On that fault, applied by hand to every unit, E jumps to line B's
+head and the records of line A's late messages are missing (``span_ends_1``,
+cycle 11,730, sequence 650 where 606 was expected). The mirror order, line
+B's span end against line A's head, has no case of its own.
+
 Not checked: a feed with several units at full load. A mark is read at the
 line's head only, so a unit whose E lies in a closed span behind another
 unit's waiting head waits for that head or for its own timer (interface
