@@ -265,6 +265,7 @@ module arb_feed #(
   logic         search_enable [2];
   logic         search_valid [2];
   logic [62:0]  search_desc [2];
+  logic         search_after_loss [2];
   logic [7:0]   search_slot [2];
   logic         search_done [2];
 
@@ -291,6 +292,7 @@ module arb_feed #(
       .search_enable     (search_enable[line]),
       .search_valid      (search_valid[line]),
       .search_desc       (search_desc[line]),
+      .search_after_loss (search_after_loss[line]),
       .search_slot       (search_slot[line]),
       .search_done       (search_done[line])
     );
@@ -324,6 +326,7 @@ module arb_feed #(
     .queue_a_search_enable     (search_enable[0]),
     .queue_a_search_valid      (search_valid[0]),
     .queue_a_search_desc       (search_desc[0]),
+    .queue_a_search_after_loss (search_after_loss[0]),
     .queue_a_search_slot       (search_slot[0]),
     .queue_a_search_done       (search_done[0]),
     .queue_a_push_valid        (push_valid[0]),
@@ -345,6 +348,7 @@ module arb_feed #(
     .queue_b_search_enable     (search_enable[1]),
     .queue_b_search_valid      (search_valid[1]),
     .queue_b_search_desc       (search_desc[1]),
+    .queue_b_search_after_loss (search_after_loss[1]),
     .queue_b_search_slot       (search_slot[1]),
     .queue_b_search_done       (search_done[1]),
     .queue_b_push_valid        (push_valid[1]),

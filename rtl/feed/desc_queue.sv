@@ -36,6 +36,7 @@ module desc_queue (
   input  logic         search_enable,
   output logic         search_valid,
   output logic [62:0]  search_desc,
+  output logic         search_after_loss,
   output logic [7:0]   search_slot,
   output logic         search_done
 );
@@ -260,8 +261,9 @@ module desc_queue (
 
   always_ff @(posedge clk) begin
     if (search_pending) begin
-      search_desc <= sram_rdata[62:0];
-      search_slot <= search_pending_slot;
+      search_desc       <= sram_rdata[62:0];
+      search_after_loss <= sram_rdata[63];
+      search_slot       <= search_pending_slot;
     end
   end
 

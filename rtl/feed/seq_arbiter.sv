@@ -37,6 +37,7 @@ module seq_arbiter #(
   output logic                   queue_a_search_enable,
   input  logic                   queue_a_search_valid,
   input  logic [62:0]            queue_a_search_desc,
+  input  logic                   queue_a_search_after_loss,
   input  logic [7:0]             queue_a_search_slot,
   input  logic                   queue_a_search_done,
   input  logic                   queue_a_push_valid,
@@ -60,6 +61,7 @@ module seq_arbiter #(
   output logic                   queue_b_search_enable,
   input  logic                   queue_b_search_valid,
   input  logic [62:0]            queue_b_search_desc,
+  input  logic                   queue_b_search_after_loss,
   input  logic [7:0]             queue_b_search_slot,
   input  logic                   queue_b_search_done,
   input  logic                   queue_b_push_valid,
@@ -165,6 +167,7 @@ module seq_arbiter #(
   logic [7:0]   head1_onehot [LINES];
   logic         word_valid [LINES];
   logic [62:0]  word_desc [LINES];
+  logic         word_after_loss [LINES];
   logic [7:0]   word_slot [LINES];
   logic         word_done [LINES];
   logic         push_write [LINES];
@@ -181,6 +184,7 @@ module seq_arbiter #(
   assign head1_onehot[0]     = queue_a_head1_unit_onehot;
   assign word_valid[0]       = queue_a_search_valid;
   assign word_desc[0]        = queue_a_search_desc;
+  assign word_after_loss[0]  = queue_a_search_after_loss;
   assign word_slot[0]        = queue_a_search_slot;
   assign word_done[0]        = queue_a_search_done;
   assign push_write[0]       = queue_a_push_valid && queue_a_push_ready;
@@ -197,6 +201,7 @@ module seq_arbiter #(
   assign head1_onehot[1]     = queue_b_head1_unit_onehot;
   assign word_valid[1]       = queue_b_search_valid;
   assign word_desc[1]        = queue_b_search_desc;
+  assign word_after_loss[1]  = queue_b_search_after_loss;
   assign word_slot[1]        = queue_b_search_slot;
   assign word_done[1]        = queue_b_search_done;
   assign push_write[1]       = queue_b_push_valid && queue_b_push_ready;
@@ -243,6 +248,8 @@ module seq_arbiter #(
   logic [23:0]          gap_timer [NUM_UNITS];
   logic [NUM_UNITS-1:0] armed;
   logic                 pass_run;
+  logic                 pass_start;
+  logic                 pass_end;
   logic                 pass_done [LINES];
   logic                 search_wanted;
   logic                 declare_valid;
@@ -544,6 +551,7 @@ module seq_arbiter #(
   logic         word_stage_valid [LINES];
   logic         word_stage_done [LINES];
   logic [39:0]  word_stage_seq [LINES];
+  logic         word_stage_after_loss [LINES];
   logic [39:0]  word_stage_base [LINES];
   logic [7:0]   word_stage_onehot [LINES];
   logic [2:0]   word_stage_unit [LINES];
@@ -582,6 +590,7 @@ module seq_arbiter #(
     always_ff @(posedge clk) begin
       if (word_valid[line]) begin
         word_stage_seq[line]    <= word_desc[line][62:23];
+        word_stage_after_loss[line] <= word_after_loss[line];
         word_stage_base[line]   <= pick_narrow(onehot, expected_low);
         word_stage_onehot[line] <= onehot;
         word_stage_unit[line]   <= word_desc[line][22:20];
@@ -646,6 +655,7 @@ module seq_arbiter #(
   logic [39:0]  write_seq [LINES];
   logic [39:0]  write_base [LINES];
   logic [7:0]   write_onehot [LINES];
+  logic         write_ahead [LINES];
   logic         write_match [LINES];
   logic         write_candidate_valid [LINES];
   logic [7:0]   write_candidate_onehot [LINES];
@@ -687,6 +697,7 @@ module seq_arbiter #(
     assign usable   = write_valid[line] && write_fresh[line] && |(write_onehot[line] & enabled_all & armed_all) && !(|(write_onehot[line] & change_all));
 
     assign write_match[line] = write_valid[line] && (equal || !write_fresh[line]);
+    assign write_ahead[line] = write_valid[line] && write_fresh[line] && |(write_onehot[line] & enabled_all) && !(|(write_onehot[line] & change_all)) && ahead;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -809,10 +820,16 @@ module seq_arbiter #(
   // and every sequence in it counts as lost on that line, since the line
   // carries the unit in order and can deliver none of them. The open span
   // is held in registers, and the stored message that closes a span is
-  // marked in the queue. An E lost on one line and lost or passed on the
-  // other moves to the lower of the two lines' ends without the timer. The
-  // membership test and the lower end take two registered stages, each kept
-  // only while E of the unit does not change.
+  // marked in the queue. On a line, E lies in a closed span exactly when the
+  // line's oldest queued message of the unit ahead of E is marked, and the
+  // line has passed E when it holds such a message. That message is the
+  // line's head, or else the first one that a search pass finds, since the
+  // pass reads from the head and a line carries each unit in order. So
+  // other units' messages at a head or between do not hide a span. An E
+  // lost on one line and lost or passed on the other moves to the lower of
+  // the two lines' ends without the timer. The membership test and the lower
+  // end take two registered stages, each kept only while E of the unit does
+  // not change.
   logic [NUM_UNITS-1:0] span_clear;
   logic [NUM_UNITS-1:0] lost_both;
   logic [7:0][39:0]     jump_next_all;
@@ -824,6 +841,7 @@ module seq_arbiter #(
   logic [39:0]          push_seq [LINES];
   logic [39:0]          push_next [LINES];
   logic [NUM_UNITS-1:0] push_mark [LINES];
+  logic                 write_after_loss [LINES];
   logic                 occupied [LINES];
 
   assign lost_valid[0] = line_a_lost_valid;
@@ -852,12 +870,20 @@ module seq_arbiter #(
   assign queue_a_push_after_loss = |push_mark[0];
   assign queue_b_push_after_loss = |push_mark[1];
 
+  // The mark of a written descriptor, for its compare stage
+  for (genvar line = 0; line < LINES; line++) begin : g_write_mark
+    always_ff @(posedge clk) begin
+      if (push_write[line])
+        write_after_loss[line] <= |push_mark[line];
+    end
+  end
+
   for (genvar unit = 0; unit < NUM_UNITS; unit++) begin : g_lost
     logic         lost_on [LINES];
     logic         gone_on [LINES];
     logic         held_on [LINES];
     logic [39:0]  span_end [LINES];
-    logic [39:0]  head_seq [LINES];
+    logic [39:0]  queued_seq [LINES];
     logic         inside_both;
     logic         stage_fresh;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -867,8 +893,33 @@ module seq_arbiter #(
     logic [39:0]  order_heads;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [39:0]  jump_next;
+    logic         found_drop;
+    logic         found_run;
+    logic         found_known;
 
     assign span_clear[unit] = (expected_load && (expected_load_unit == 3'(unit))) || !unit_enable[unit];
+
+    // Each line's oldest queued message of the unit ahead of E is known once
+    // a whole pass has run with E unchanged, and stays known until E changes.
+    // A pass that starts while it is known leaves it as it is. A found E, or
+    // an E written, makes it unknown until the next pass.
+    assign found_drop = change[unit] || !unit_enable[unit] || ((hit_load[0] || hit_missed[0]) && word_stage_onehot[0][unit]) || ((hit_load[1] || hit_missed[1]) && word_stage_onehot[1][unit]) || (write_match[0] && write_onehot[0][unit]) || (write_match[1] && write_onehot[1][unit]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        found_run   <= 1'b0;
+        found_known <= 1'b0;
+      end else begin
+        if (pass_start)
+          found_run <= !found_drop && !found_known;
+        else if (found_drop || pass_end)
+          found_run <= 1'b0;
+        if (found_drop)
+          found_known <= 1'b0;
+        else if (pass_end && found_run)
+          found_known <= 1'b1;
+      end
+    end
 
     for (genvar line = 0; line < LINES; line++) begin : g_span
       logic         stored_any;
@@ -883,6 +934,14 @@ module seq_arbiter #(
       logic         in_held;
       logic         head_ahead;
       logic         head_lost;
+      logic         found_valid;
+      logic         found_written;
+      logic         found_after_loss;
+      logic [39:0]  found_seq;
+      logic         search_offer;
+      logic         write_offer;
+      logic         found_ahead;
+      logic         found_lost;
       /* verilator lint_off UNUSEDSIGNAL */
       logic [39:0]  from_first;
       logic [39:0]  from_next;
@@ -954,21 +1013,59 @@ module seq_arbiter #(
       assign head_ahead = head0_valid[line] && head0_onehot[line][unit] && verdict_valid[line] && !verdict_skip[line] && !verdict_match[line] && !verdict_behind[line];
       assign head_lost  = head_ahead && head0_after_loss[line] && !mark_stale;
 
-      assign lost_on[line] = in_held || head_lost;
-      assign gone_on[line] = in_held || head_ahead;
+      // Oldest queued message of the unit ahead of E. The first that a pass
+      // offers is taken, and a written one only while the pass has offered
+      // none, since every descriptor written during a pass is newer than
+      // those the pass reads. Records are cleared when E changes and when a
+      // pass starts with them unknown.
+      assign search_offer = candidate_load[line] && word_stage_onehot[line][unit];
+      assign write_offer  = write_ahead[line] && write_onehot[line][unit];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          found_valid   <= 1'b0;
+          found_written <= 1'b0;
+        end else if (change[unit] || !unit_enable[unit] || (pass_start && !found_known)) begin
+          found_valid   <= 1'b0;
+          found_written <= 1'b0;
+        end else if (search_offer && (!found_valid || found_written)) begin
+          found_valid   <= 1'b1;
+          found_written <= 1'b0;
+        end else if (write_offer && !found_valid) begin
+          found_valid   <= 1'b1;
+          found_written <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (search_offer && (!found_valid || found_written)) begin
+          found_seq        <= word_stage_seq[line];
+          found_after_loss <= word_stage_after_loss[line];
+        end else if (write_offer && !found_valid) begin
+          found_seq        <= write_seq[line];
+          found_after_loss <= write_after_loss[line];
+        end
+      end
+
+      assign found_ahead = found_known && found_valid;
+      assign found_lost  = found_ahead && found_after_loss && !mark_stale;
+
+      assign lost_on[line] = in_held || head_lost || found_lost;
+      assign gone_on[line] = in_held || head_ahead || found_ahead;
       assign held_on[line]  = in_held;
       assign span_end[line] = span_next;
-      assign head_seq[line] = head0_desc[line][62:23];
+      assign queued_seq[line] = found_ahead ? found_seq : head0_desc[line][62:23];
     end
 
     assign inside_both = (lost_on[0] || lost_on[1]) && gone_on[0] && gone_on[1];
 
-    // Each line's end is its open span's or its head's. The four orders are
-    // formed beside the membership test, which only selects among them.
+    // Each line's end is its open span's, or else the sequence of its oldest
+    // queued message of the unit ahead of E. The four orders are formed
+    // beside the membership test, which only selects among them.
     assign order_spans     = span_end[0] - span_end[1];
-    assign order_span_head = span_end[0] - head_seq[1];
-    assign order_head_span = head_seq[0] - span_end[1];
-    assign order_heads     = head_seq[0] - head_seq[1];
+    assign order_span_head = span_end[0] - queued_seq[1];
+    assign order_head_span = queued_seq[0] - span_end[1];
+    assign order_heads     = queued_seq[0] - queued_seq[1];
 
     // Stage 1: membership and the lower end, E lost on one line and passed
     // on the other
@@ -982,9 +1079,9 @@ module seq_arbiter #(
     always_ff @(posedge clk) begin
       case ({held_on[0], held_on[1]})
         2'b11:   jump_next <= order_spans[39] ? span_end[0] : span_end[1];
-        2'b10:   jump_next <= order_span_head[39] ? span_end[0] : head_seq[1];
-        2'b01:   jump_next <= order_head_span[39] ? head_seq[0] : span_end[1];
-        default: jump_next <= order_heads[39] ? head_seq[0] : head_seq[1];
+        2'b10:   jump_next <= order_span_head[39] ? span_end[0] : queued_seq[1];
+        2'b01:   jump_next <= order_head_span[39] ? queued_seq[0] : span_end[1];
+        default: jump_next <= order_heads[39] ? queued_seq[0] : queued_seq[1];
       endcase
     end
 
@@ -1062,8 +1159,6 @@ module seq_arbiter #(
   // Search passes
   // ---------------------------------------------------------------------------
 
-  logic                 pass_start;
-  logic                 pass_end;
   logic [NUM_UNITS-1:0] eligible;
   logic [NUM_UNITS-1:0] lowest;
   logic                 declare_start;
