@@ -330,31 +330,36 @@ follows:
 * A lost or stored message whose sequence is not ahead of the line's last
   arrival of the unit leaves the span unchanged.
 
-E[u] is lost on a line when it lies inside that line's open span, or when
-the line's head is a marked message of unit u whose verdict is ahead,
-because the stored message before it is already behind E[u]. E[u] is passed
-on a line when it is lost there or when the line's head is a message of
-unit u whose verdict is ahead. When E[u] of a waiting unit is lost on one
-line and lost or passed on the other, a gap is declared without the timer
-or a pass. E[u] then moves to the lower of the two lines' ends, which is one
-past the open span's last loss, or the head's sequence. Every sequence that
-a line lost for space is therefore skipped without the timer once the other
-line has lost or passed it, whatever either line never carried among or
-before the losses. A sequence that neither line carried is skipped with the
-losses when it lies inside a span of one line and the other line has lost
-or passed it, since neither line can still deliver it. Outside every span
-such a sequence is a true gap, and it waits for the timer. The event counts
-the skipped sequences as above. This happens within 8 cycles of E[u]
-becoming lost and passed so, once the previous gap event has been accepted.
-A load of E[u] or a disable of the unit clears its spans, and the marks of
-the unit already queued at that time are not used until that line's queue
-has been empty.
-
-A mark is read at the line's head only, and only a head of unit u shows
-that a line has passed E[u]. While a line's head is a message of another
-unit, E[u] counts as neither lost nor passed on that line from its queue,
-so a unit whose E[u] lies in a closed span waits for that head to move or
-for its timer.
+For each line and unit u, the line's oldest queued message of unit u that
+is ahead of E[u] is known from the line's head when the head is a message of
+unit u whose verdict is ahead. Otherwise it is the first such message that a
+search pass finds, once a whole pass has run with E[u] unchanged, or a
+message written after that pass while the pass had found none. Because a
+line carries a unit in order, it has the line's lowest queued sequence of
+the unit above E[u]. E[u] is lost on a line when it lies inside that line's
+open span, or when that oldest queued message ahead is marked, because the
+stored message before it is already behind E[u]. E[u] is passed on a line
+when it is lost there or when the line holds such a message. Messages of
+other units at either head or between do not change either test, for any
+number of units and any order of units on the lines. When E[u] of a waiting
+unit is lost on one line and lost or passed on the other, a gap is declared
+without the timer. E[u] then moves to the lower of the two lines' ends,
+which is one past the open span's last loss, or the sequence of the oldest
+queued message ahead. Every sequence that a line lost for space is
+therefore skipped without the timer once the other line has lost or passed
+it, whatever either line never carried among or before the losses. A
+sequence that neither line carried is skipped with the losses when it lies
+inside a span of one line and the other line has lost or passed it, since
+neither line can still deliver it. Outside every span such a sequence is a
+true gap, and it waits for the timer. The event counts the skipped
+sequences as above. Once the previous gap event has been accepted, this
+happens within 8 cycles of E[u] becoming lost and passed so, or, where a
+line's message that shows it is not at that line's head, within 8 cycles of
+the end of the first search pass that starts after E[u] last changed.
+Passes run while a unit waits and neither head can be resolved. A load of
+E[u] or a disable of the unit clears its spans, and the marks of the unit
+already queued at that time are not used until that line's queue has been
+empty.
 
 A load of E[u] from the registers stalls resolution in that cycle and the
 next, and the heads' verdicts are formed again in the cycle after, so a load

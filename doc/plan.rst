@@ -210,23 +210,23 @@ before them. Each line therefore records its losses of a unit as spans,
 each running from one past a stored message to one below the next stored
 message, and every sequence in a span counts as lost on that line. The open
 span, after the last stored message, is held in registers, and the stored
-message that closes a span is marked in its queue. A line's head of the
-unit ahead of E shows that the line has passed E, because a line carries a
-unit's messages in order. A unit whose E is lost on one line and lost or
-passed on the other skips to the nearer end within 8 cycles, with a gap
-event, without a timeout (interface specification, 'Gaps'). So every
-message lost for space is skipped without the timer, in any number and
-whatever either line missed among or before the losses, while a message
+message that closes a span is marked in its queue. A line's oldest queued
+message of the unit ahead of E, taken from its head or found by a search
+pass when another unit's message stands at the head, shows whether E lies
+in a closed span (the message is marked) and that the line has passed E,
+because a line carries a unit's messages in order. A unit whose E is lost on
+one line and lost or passed on the other skips to the nearer end without a
+timeout, within 8 cycles or at the end of the next search pass, with a gap
+event (interface specification, 'Gaps'). So every message lost for space is
+skipped without the timer, in any number, whatever either line missed among
+or before the losses and whatever units stand at the heads, while a message
 that neither line carried outside every span still waits for the timer. A
 wait that outlasts the queues thus costs the messages of that wait alone,
 and after a host stall past its tolerance the loss is that of the stall
 alone. The feed delivers every message again once the backlog has drained.
-The mark takes the queue word's spare bit, and the open span takes two
-40-bit registers and two flags per line and unit.
-
-With several units on a line, a mark is read only when its message is at
-the line's head. A unit whose E lies in a closed span behind another unit's
-waiting head therefore waits for that head or for its own timer.
+The mark takes the queue word's spare bit. The open span takes two 40-bit
+registers and two flags per line and unit, and the oldest queued message
+ahead one 40-bit register and three flags per line and unit.
 
 4.3 Host stalls
 -------------------------------------------------------------------------------

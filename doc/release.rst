@@ -16,14 +16,14 @@ and passes after it (design review table, rows C30 to C32, C37 and C45):
   offered again as SLVERR. It now stays offered until it is taken.
 * One true gap under moderate load lost about a third of a feed's messages
   while the load lasted. ``GAP_TIMEOUT`` now resets to 1,024. Each line
-  marks a stored message whose unit lost every arrival since its previous
-  stored message, one after another, and holds a run of losses that no
-  mark can cover. A unit skips a sequence that one line lost and the other
-  lost or passed without waiting for the timer, so a message missing on one
-  line among the losses no longer costs a second wait (interface
-  specification, 'Gaps', gives the rule and its limits). With one message
-  missing on each line among the same losses, the unit still waits a second
-  time (``signoff/pending``, ``bench_misses``).
+  records its losses of a unit as spans between its stored messages, the
+  open span in registers and each closed span as a mark on the stored
+  message that closes it, and reads a closed span from the line's oldest
+  queued message of the unit, whatever units stand at the heads. A unit
+  skips a sequence that one line lost and the other lost or passed without
+  waiting for the timer, so after a true gap every message lost for space
+  is skipped, in any number, and only the true gap waits (interface
+  specification, 'Gaps').
 
 A four-state simulation of the top's outputs fails on any output bit that
 floats and on RTL scan outputs that do not read low. CI runs it on the RTL

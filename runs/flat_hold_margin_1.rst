@@ -53,4 +53,4 @@ flat hold, SS, both modes        +8.0 ps              +16.6 ps
 flat setup, SS                   +7.2 ps              +7.2 ps
 ===============================  ===================  ===================
 
-The change was kept for the layout of the mended RTL (``release_build_10``).
+The change is kept in the top ECO.

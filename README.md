@@ -112,13 +112,16 @@ proof-gates` proves. A response offered when a core reset alone arrives
 stays offered until it is taken. `GAP_TIMEOUT` resets to 1,024. Each line
 records its losses of a unit as spans between its stored messages: the open
 span in registers, and each closed span as a mark on the stored message
-that ends it. Every sequence in a span counts as lost on that line, so a
-unit skips a sequence that one line lost and the other lost or passed (its
-head of the unit is ahead) without waiting for the timer, whatever either
-line never carried among or before the losses, while a sequence that
+that ends it. Every sequence in a span counts as lost on that line. A
+closed span is read from the line's oldest queued message of the unit, at
+the head or found by a search pass behind other units' messages, so a unit
+skips a sequence that one line lost and the other lost or passed without
+waiting for the timer, whatever either line never carried among or before
+the losses and whatever units stand at the heads, while a sequence that
 neither line carried outside every span waits for it (interface
-specification, 'Gaps'; record `loss_spans_1`). Each fault has a test that
-fails on the RTL before its repair and passes after it.
+specification, 'Gaps'; records `loss_spans_1` and `unit_crossings_1`). Each
+fault has a test that fails on the RTL before its repair and passes after
+it.
 
 The repaired design is not signed off. The statement of work calls it
 signed off only when one `make signoff` run from a clean checkout gives
@@ -312,10 +315,6 @@ what is close to its limit:
   until that queue has been empty. The skip of a sequence passed on one
   line relies on each line carrying a unit's messages in increasing order
   (interface specification, 'Gaps').
-- A mark is read only when its message is at the line's head. With several
-  units on a line, a unit whose E lies in a closed span behind another
-  unit's waiting head waits for that head or for its own timer. No case
-  holds several units at full load with losses (record `loss_spans_1`).
 - The cases of the loss records read counters at fixed cycles that follow
   from this design's queue timing, and `run_starts` reaches its target
   only with line A's miss exactly one past its full queue (record
