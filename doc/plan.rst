@@ -799,17 +799,17 @@ from 13,528 (``feed_route_3``) once its chains were stitched by clock leaf
 
 The outlines follow from the starting utilization, as derived under
 'Floorplan'. From RTL freeze they are goals on ``die_area_um2`` in the
-sign-off limits, about 1% above the measured dies, as listed below.
+sign-off limits. The goals below are about 5% above the dies of the repair
+before the loss spans (25,895 um2 and 139,170 um2, ``release_build_9``), so
+that the spans' logic fits at the 54% starting utilization. The dies are
+those of ``release_build_12``.
 
 ==========  ==============  ===============
 Level       Die area (um2)  Goal (um2)
 ==========  ==============  ===============
-partition   25,627          at most 25,900
-top         137,924         at most 139,500
+partition   26,604          at most 27,200
+top         142,452         at most 146,700
 ==========  ==============  ===============
-
-The repaired RTL's dies are 25,808 um2 (``feed_route_11``) and 138,787 um2
-(``top_route_19``).
 
 
 13. RTL freeze

@@ -93,6 +93,13 @@ logic.
   wait's losses and accepts the skips as covering unseen records. The
   counter and pause checks of the case detect the fault, and the model's
   own skip from a message behind the head is taken in no case.
-* Mutant 98 of the partition's mutant check, which makes a line-B search
-  hit of unit 1 drop unit 0's records as well, survives: it only delays a
-  skip to the end of a later pass.
+* Mutant 98 of the partition's mutant check at fb76443 (``fn_feed_x1``)
+  survived. It makes a line-B search hit of unit 1 drop unit 0's records
+  as well, which delays unit 0's skip to the end of a pass without such a
+  hit. The case ``span_beside_hits`` (included from the run
+  ``test=resets``) serves unit 1 by one line-B hit per pass while unit 0's
+  oldest queued message ahead stands behind a unit-1 head on line A, and
+  requires one pause of unit 0's records longer than the timeout. With the
+  mutant it fails (two pauses, the second 1,239 cycles long), and the
+  partition's mutant check on it catches 98 (``mutants_found_1``: 26 of 30,
+  19 of 20 in control logic).
