@@ -55,7 +55,7 @@ endef
 
 .PHONY: feed-synth feed-floorplan feed-macro-place feed-pin-place feed-pdn \
         feed-tapcell feed-scan-replace feed-global-place feed-scan-stitch \
-        feed-detail-place feed-cts feed-repair feed-global-route feed-detail-route feed-eco \
+        feed-detail-place feed-cts feed-repair feed-global-route feed-detail-route feed-eco feed-route-fix \
         feed-final feed-gds feed-place-global feed-place feed-check feed-views feed-final-picture \
         feed-picture
 
@@ -160,9 +160,16 @@ feed-eco: feed-detail-route
 	  ARB_FEED_ECO_PHASE=plan $(FEED_ROUTE_OPENROAD) $(FEED_FLOW)/eco.tcl && \
 	  ARB_FEED_ECO_PHASE=apply $(FEED_ROUTE_OPENROAD) $(FEED_FLOW)/eco.tcl)
 
-feed-final: feed-eco
+# Nets on which sign-off found a rule violation that the router did not
+# report are routed again alone.
+feed-route-fix: feed-eco
+	$(call feed_stage,route_fix,route_fix.odb,\
+	  $(FEED_BUILD)/eco.odb $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/route_fix.tcl $(FEED_FLOW)/route_fixes.tsv,\
+	  $(FEED_ROUTE_OPENROAD) $(FEED_FLOW)/route_fix.tcl)
+
+feed-final: feed-route-fix
 	$(call feed_stage,final,6_final.odb,\
-	  $(FEED_BUILD)/eco.odb $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/final.tcl \
+	  $(FEED_BUILD)/route_fix.odb $(FEED_FLOW)/setup.tcl $(FEED_FLOW)/final.tcl \
 	  constraints/arb_feed.sdc constraints/arb_feed_shift.sdc,\
 	  $(FEED_OPENROAD) $(FEED_FLOW)/final.tcl)
 

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/arb_feed/setup.tcl
-load_stage eco
+load_stage route_fix
 set final_dir $build_dir/final
 file mkdir $final_dir
 
