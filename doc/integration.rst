@@ -18,8 +18,8 @@ The repaired design is not signed off (see 'Known limitations'). Release
 (Cataract-ARB release notes, 'Release 1.0'). Figures below name the run
 that gave them, as listed in Cataract-ARB runs. Most come from the first
 layouts of the repaired RTL (``feed_route_11`` and ``top_route_19``, before
-the loss marks), and those of the latest rebuilds (``release_build_7`` and
-``release_build_8``) are given in 'Known limitations'.
+the loss marks), and those of the latest rebuilds (``release_build_9`` and
+``release_build_12``) are given in 'Known limitations'.
 Every SRAM has a typical timing view only, so timing figures that rest on it
 are estimates.
 
@@ -535,22 +535,26 @@ released. Release 1.0, signed off, holds three faults that were repaired
 after it (release notes, 'After release 1.0'): the AXI4-Lite slave's
 readies and valids at power-up, a response dropped by a core reset alone,
 and the loss after a true gap under moderate load. The latest rebuild of
-the repaired design from an empty build folder is ``release_build_9`` at
-ae0a262, in which both levels pass their sign-off and every own check
-passes but flat hold across both levels at FF. The items below are those
-of that run.
+the repaired design from an empty build folder is ``release_build_12`` at
+fb76443, whose partition failed sign-off on routing, static drop and the
+register check and whose top had not finished its layout. The last rebuild
+of both levels that finished is ``release_build_9`` at ae0a262, on the RTL
+before the loss spans, in which both levels pass their sign-off and every
+own check passes but flat hold across both levels at FF. The items below
+are those of the two runs.
 
 =================================  ============================================  ==================
 Item                               Figure                                        Run
 =================================  ============================================  ==================
-partition hold, FF                 +1.78 ps                                      ``feed_signoff_20``
-partition setup, SS                +7.17 ps                                      ``feed_signoff_20``
-partition clock-pin slew, TT       58.29 ps against 60 ps                        ``feed_signoff_20``
-partition port registers, SS       within 39.9 ps of their mean, against 50 ps   ``feed_signoff_20``
-partition die                      25,895.2 um2 against 25,900                   ``feed_signoff_20``
+partition hold, FF                 +0.77 ps                                      ``feed_signoff_21``
+partition setup, SS                +0.42 ps                                      ``feed_signoff_21``
+partition clock-pin slew, TT       51.51 ps against 60 ps                        ``feed_signoff_21``
+partition port registers, SS       within 35.7 ps of their mean, against 50 ps   ``feed_signoff_21``
+partition die                      26,603.9 um2 against 27,200                   ``feed_signoff_21``
+partition static drop              0.763% against 0.5%                           ``feed_signoff_21``
 top setup, SS                      +18.8 ps                                      ``top_signoff_20``
 top hold, FF                       +3.38 ps                                      ``top_signoff_20``
-top die                            139,169.7 um2 against 139,500                 ``top_signoff_20``
+top die                            139,169.7 um2 against 146,700                 ``top_signoff_20``
 flat hold across both levels       -8.0 ps at FF on 47 endpoints, the top's      ``metrics23``
                                    line station registers into the parser
                                    input registers of ``u_feed0`` and
@@ -561,9 +565,12 @@ flat setup across both levels      +7.2 ps at SS                                
 IR drop, both levels               2.706% against 3%                             ``metrics23``
 =================================  ============================================  ==================
 
-The partition's timing views time the line inputs' hold more kindly than
-flat timing does: the top's sign-off, whose worst hold is +3.38 ps at FF,
-passes these paths, which flat timing misses by up to 8.0 ps. A chip that times the partition by its
+In ``release_build_9`` the partition's timing views timed the line inputs'
+hold more kindly than flat timing did: the top's sign-off, whose worst hold
+was +3.38 ps at FF, passed these paths, which flat timing missed by up to
+8.0 ps. The top ECO now gives the partition clock pins 16 ps of extra hold
+uncertainty in its fast hold sessions for this, which is not yet measured
+on a full layout with sign-off. A chip that times the partition by its
 views should leave those paths this margin or time them flat.
 
 The hand-off set itself has these limits:

@@ -31,14 +31,13 @@ and on a copy whose ``scan_out[7:0]`` is left undriven, which the two-state
 testbench reads as the 0 that the RTL gives (``ports_rtl_1``).
 
 The repaired design is not signed off, and no release is made of it. Its
-latest rebuild from an empty build folder, ``make signoff`` at ae0a262
-(``release_build_9``), gave SIGNOFF PASS at both levels (``feed_signoff_20``
-and ``top_signoff_20``), and every own check passed but flat hold across
-both levels at FF, which misses by 8.0 ps on 47 partition line inputs
-(``metrics23``). The rebuilds before it, at 7f0ed7c and 278b282
-(``release_build_7`` and ``release_build_8``), failed the partition's
-clocks check on early registers that the leaf balance did not see, which
-bf3517c mends.
+latest rebuild from an empty build folder, ``make signoff`` at fb76443
+(``release_build_12``), failed the partition's sign-off on routing (one
+marker, which the route fix stage of f27eae7 clears), static drop (0.763%
+against 0.5%) and the register check, and its top had not finished its
+layout. The last rebuild of both levels that finished, at ae0a262
+(``release_build_9``, on the RTL before the loss spans), gave SIGNOFF PASS
+at both levels and every own check but flat hold across both levels at FF.
 
 Release 1.0
 ===============================================================================

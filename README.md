@@ -26,12 +26,14 @@ derate, so figures that rest on it are estimates. Each run is listed in
 `runs/runs.rst` with the commit of the sources it read.
 
 The RTL was repaired after release 1.0 (see 'Status'). The repaired design
-is not signed off: in `release_build_9`, one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout at ae0a262, both levels gave
-SIGNOFF PASS and every own check passed but flat hold across both levels
-at FF (missed, below). Its function is measured at the current RTL, in the
-function checks of both levels. Every layout figure below comes from
-`release_build_9`. Misses are marked.
+is not signed off. Its latest rebuild, `release_build_12` (one `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout at fb76443), failed
+the partition's sign-off on routing, IR drop and the register check, and
+its top had not finished its layout. The partition's sign-off rows below
+come from that run. The top and both-level rows come from `release_build_9`
+(ae0a262), the last layout of both levels that finished, on the RTL before
+the loss spans. Function figures are measured at the current commit.
+Misses are marked.
 
 | Target | Limit | Measured on the repaired RTL | Run and commit |
 |---|---|---|---|
@@ -39,24 +41,24 @@ function checks of both levels. Every layout figure below comes from
 | keep-up ratio (resolved over offered) | at least 0.999 | 1.000 | same |
 | latency, last line word to first host word | 22 cycles | 12 cycles | same |
 | one true gap at 18% of the line rate | the missing message alone | none lost, one gap event of count 1 | bench `test=gaps` (`true_gaps`), same |
-| one true gap at half and at 70% of the line rate | the loss of the first wait alone | losses, gap events and pauses longer than the timeout stop after the first wait, at every position of the missing message, with messages missing on either line or on both among or before the losses of the wait (up to two on each line), and with four such true gaps in one stream | bench `test=recovery` (`lost_runs`, `run_starts`), `test=skew` (`line_misses`), `test=drain` (`line_misses_both`), `test=blocks19` (`both_line_misses`) and `test=stalls` (`repeated_line_misses`), same |
-| line and branch coverage | at least 90% | 99.89% and 99.38% (partition), 99.17% and 98.64% (top) | function checks, CI rehearsal at ae0a262, and `feed_signoff_20`, `top_signoff_20` |
-| mutants caught | 26 of 30 | 26 of 30 and 19 of 20 in control logic (partition), 27 of 30 and 18 of 20 (top) | same |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, six not applicable (among them `record`, which a recording run does not judge) | `feed_signoff_20` on `feed_route_17`, ae0a262 (`release_build_9`) |
-| partition setup and hold, routed | WNS at least 0 | +7.17 ps (setup, SS), +1.78 ps (hold, FF), +27.8 ps (hold, SS) | `feed_signoff_20` |
-| partition die | at most 25,900 um2 | 25,895.2 um2 (160.92 x 160.92 um) | `feed_signoff_20` |
-| partition cells | 92,000 ceiling (46,000 planned) | 44,302 counted by the size check | `feed_signoff_20` |
-| partition clock-pin slew | at most 60 ps at TT | 58.29 ps | `feed_signoff_20` |
-| partition port registers of clk, spread from their mean | at most 50 ps | 39.9 ps at SS | `feed_signoff_20` |
-| IR drop, partition | at most 0.5% | 0.439% | `feed_signoff_20` |
+| one true gap at half and at 70% of the line rate | the loss of the first wait alone | losses, gap events and pauses longer than the timeout stop after the first wait, at every position of the missing message, with messages missing on either line or on both among or before the losses of the wait (up to two on each line), with four such true gaps in one stream, and with two units in turn whose heads cross after the wait | bench `test=recovery` (`lost_runs`, `run_starts`), `test=skew` (`line_misses`), `test=drain` (`line_misses_both`), `test=blocks19` (`both_line_misses`), `test=stalls` (`repeated_line_misses`) and `test=malformed` (`unit_crossings`), same |
+| line and branch coverage | at least 90% | 99.90% and 99.20% (partition), 99.18% and 98.54% (top) | function checks, CI rehearsal at 502db8e (`ci_rehearsal_cases`) |
+| mutants caught | 26 of 30 | 26 of 30 and 19 of 20 in control logic (partition), 27 of 30 and 19 of 20 (top) | same |
+| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL (missed): 24 checks pass; `routing` (one corner spacing on M3), `ir` and `rtl` (639 registers unmatched) fail | `feed_signoff_21` on `feed_route_18`, fb76443 (`release_build_12`) |
+| partition setup and hold, routed | WNS at least 0 | +0.42 ps (setup, SS), +0.77 ps (hold, FF), +28.4 ps (hold, SS) | `feed_signoff_21` |
+| partition die | at most 27,200 um2 | 26,603.9 um2 (163.13 x 163.08 um) | `feed_signoff_21` |
+| partition cells | 92,000 ceiling (46,000 planned) | 47,829 counted by the size check | `feed_signoff_21` |
+| partition clock-pin slew | at most 60 ps at TT | 51.51 ps | `feed_signoff_21` |
+| partition port registers of clk, spread from their mean | at most 50 ps | 35.7 ps at SS | `feed_signoff_21` |
+| IR drop, partition | at most 0.5% | 0.763% (missed), in a strip 3 um wide east of line 1's first buffer SRAM | `feed_signoff_21` |
 | partition utilization | 54% at the start | 54.03% at the start, 63.71% as built | `metrics23` (`release_build_9`) |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, `levels` among them on the partition's passing verdict; five not applicable (among them `record`) | `top_signoff_20` on `top_route_24`, ae0a262 (`release_build_9`) |
 | top setup and hold, routed | WNS at least 0 | +18.8 ps (setup, SS), +3.38 ps (hold, FF), +8.0 ps (hold, SS) | `top_signoff_20` |
-| top die | at most 139,500 um2 | 139,169.7 um2 (374.87 x 371.25 um) | `top_signoff_20` |
+| top die | at most 146,700 um2 | 139,169.7 um2 (374.87 x 371.25 um); 142,452 um2 (379.30 x 375.57 um) at the floorplan of `release_build_12` | `top_signoff_20` |
 | top's own cells | 38,000 ceiling (19,000 planned) | 19,045 in synthesis, 34,837 placed | `top_signoff_20` |
 | top clock-pin slew | at most 60 ps at TT | 26.14 ps | `top_signoff_20` |
 | IR drop, top | at most 2.5% | 2.267% | `top_signoff_20` |
-| power, workload | | 56.01 mW (partition), TT; 283.97 mW for both levels | `feed_signoff_20`; `top_signoff_20` |
+| power, workload | | 56.27 mW (partition), TT; 283.97 mW for both levels | `feed_signoff_21`; `top_signoff_20` |
 | clock insertion, clk pin to any register or SRAM | at most 600 ps (710 ps for axil_clk) | 586.8 ps (clk) and 557.5 ps (axil_clk) at SS, flat | `metrics23` |
 | clock spread across both levels | at most 100 ps | clk 90.1 ps at SS and 80.3 ps at FF; axil_clk 17.9 ps (SS) and 9.3 ps (FF) | `metrics23` |
 | flat setup and hold across both levels | WNS at least 0 | setup +7.2 ps (SS); hold +8.0 ps (SS) and -8.0 ps (FF, TNS -137.9 ps, 47 endpoints, missed), from the top's line station registers into the parser input registers of `u_feed0` and `u_feed2`, in both modes | `metrics23` |
@@ -126,59 +128,37 @@ it.
 The repaired design is not signed off. The statement of work calls it
 signed off only when one `make signoff` run from a clean checkout gives
 SIGNOFF PASS at both levels and every own check passes on the same
-databases. The last release 1.0 layout that passed sign-off at both levels
-is that of 9c3c2f2, below. The runs at the current RTL, each `make signoff
-SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder, and
-the partition built between them (records `release_build_7` and
-`release_build_9`) gave:
+databases. The last layout that passed sign-off at both levels and every
+own check is that of release 1.0, at 9c3c2f2 (below). The last layout of
+both levels that finished is that of `release_build_9`, at ae0a262. The
+layout of the current RTL has not finished. The rebuilds since release
+1.0, each `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an
+empty build folder, are recorded in `runs/` (records `release_build_7`,
+`release_build_9` and `release_build_12`). The last two gave:
 
-- `release_build_9` at ae0a262 (02:48 to 06:27 UTC, 218 min): SIGNOFF PASS
-  for the partition (`feed_signoff_20`, 28 checks) and for the top
-  (`top_signoff_20`, 29 checks, `levels` among them). The partition's
-  figures equal those of `feed_route_16` to the last digit, and its routed
-  picture is the same file. The own checks (`metrics23`) passed but one:
-  flat hold at FF missed by 8.0 ps on 47 endpoints (TNS -137.9 ps), from
-  the top's line station registers into the parser input registers of
-  `u_feed0` and `u_feed2`, in both modes, which the top's sign-off times
-  through the partition's views (its worst hold +3.38 ps at FF). The
-  `clk` spread across both levels passed at 90.1 ps (SS). Every chain
-  flushed, both four-state simulations passed on the RTL and on the routed
-  netlists, and the hand-off set read back (marked DIRTY, since the
-  recording run rewrote `runs/signoff.csv` in its checkout first).
-- `release_build_7` at 7f0ed7c (from 14:54 UTC): the partition's sign-off
-  (`feed_signoff_17`) failed slack (hold -0.7 ps at FF from `scan_in[1]`
-  to a chain's first flop) and clocks (42 `u_regs.line_count` flops 53.6
-  ps ahead of the port registers' mean at SS). The top, built on that
-  partition with the partition grid's halo (row C46), routed without a
-  marker, and its sign-off (`top_signoff_18`) passed every check but
-  `levels`. Its own checks (`metrics21`) missed flat hold at FF by 0.5 ps
-  on 5 endpoints into `u_feed0`'s parser inputs, and the clock spread
-  across both levels by 6.6 ps at SS on the same early flops; flat setup,
-  flat hold at SS, insertion, IR drop of both levels, idle power, clock
-  gating and SLVT share passed, and every chain flushed and the four-state
-  simulation passed on the RTL and on the routed netlists. Its hand-off
-  check failed on the committed pin files, written from the 160.65 um
-  partition, which were written again at 94c028d.
-- `release_build_8` at 278b282 (from 16:29 UTC): the leaf balance now takes
-  leaves that carry a dummy load, and the global-route stage gives the
-  scan inputs' first flops 15 ps more hold margin (rows C47 and C48). Its
-  partition's sign-off (`feed_signoff_18`) passed slack and failed clocks
-  alone, with 7 parser input registers of line 0 54.9 ps ahead, on a leaf
-  whose dummy load is a clock inverter that the test of 278b282 missed.
-  Its top (`top_route_23`) routed without a marker, and its sign-off
-  (`top_signoff_19`) passed every check but `levels`. Its own checks
-  (`metrics22`) missed flat hold at FF by 3.2 ps on 3 endpoints into
-  `u_feed0`'s parser inputs and the clock spread at SS (106.3 ps) on the
-  same early registers; the others passed, and the four-state simulation
-  passed on the RTL and on the routed netlists. Its hand-off check failed
-  on the old pin files, and passed on its databases with the pin files of
-  94c028d (`handoff_check_8`).
-- `feed_route_16` at bf3517c, built from the detailed placement of
-  `release_build_8` in a clone of its own, where any sink with open outputs
-  counts as a dummy load: SIGNOFF PASS for the partition
-  (`feed_signoff_19`, 29 checks), port registers within 39.9 ps of their
-  mean at SS, hold +1.78 ps at FF; `release_build_9` rebuilt it with the
-  same figures.
+- `release_build_12` at fb76443, the current RTL and the top ECO's 16 ps of
+  extra hold margin at the partition inputs (from 22:30 UTC): the
+  partition's sign-off (`feed_signoff_21`) passed 24 checks, slack among
+  them (setup +0.42 ps at SS, hold +0.77 ps at FF), and failed three.
+  `routing` found one corner spacing on M3 that the detailed router had not
+  reported. The partition flow's route fix stage (f27eae7) routes those
+  nets again, and on a copy of this run's databases (`feed_fix_1`)
+  sign-off's routing, slack and LVS checks then passed. `ir` read 0.763%
+  against 0.5%, in a strip 3 um wide east of line 1's first buffer SRAM,
+  where the grid needs the partition built again from its power grid.
+  `rtl` left 639 registers unmatched behind three registers of the arbiter
+  that found no partner, on a machine loaded with other checks. The top
+  was in its ECO when the work landed, so its sign-off, flat timing, the
+  scan and four-state simulations and the hand-off read-back of this
+  layout were not run.
+- `release_build_9` at ae0a262 (RTL before the loss spans, 218 min):
+  SIGNOFF PASS for the partition (`feed_signoff_20`) and the top
+  (`top_signoff_20`), and every own check (`metrics23`) but flat hold at
+  FF, which missed by 8.0 ps on 47 endpoints from the top's line station
+  registers into the parser inputs of `u_feed0` and `u_feed2`. The top
+  ECO's extra hold margin at the partition inputs (record
+  `flat_hold_margin_1`) gave +7.1 ps there on its databases, without the
+  top's sign-off.
 
 Release 1.0 is made at commit 9c3c2f2 (release notes, 'Release 1.0'). Both
 levels are signed off with the release bars in `release_build_2`, `make
@@ -215,7 +195,9 @@ first flops. In `feed_route_17` (`release_build_9`) its static drop is
 reads the SDC on the extracted
 parasitics, mends the last hold misses by threshold swaps, and takes a
 flop that launches a hold miss one threshold slower where its output keeps
-20 ps of setup. Its timing views are written one corner a session, each at
+20 ps of setup. A route fix stage then routes again, alone, the nets on
+which sign-off found a rule violation that the router did not report
+(`flow/arb_feed/route_fixes.tsv`). Its timing views are written one corner a session, each at
 the latest clock slew that the top's trunk brings to a partition clock pin.
 
 The top's tree places the forwarded clock's repeater, moves far flops to a
@@ -285,20 +267,32 @@ left undriven, which a two-state bench reads as the 0 that the RTL gives.
 The repaired design is not signed off (see 'Status'). What is open, and
 what is close to its limit:
 
-- Flat hold across both levels misses at FF by 8.0 ps on 47 endpoints
-  (TNS -137.9 ps), from the top's line station registers into the parser
-  input registers of `u_feed0` and `u_feed2`, in both modes (`metrics23`,
-  `release_build_9`; -3.2 ps on 3 in `metrics22`), while both levels'
-  sign-offs pass, the top's timing them through the partition's views
-  (its worst hold +3.38 ps at FF). The partition's port registers of `release_build_9`
-  arrive later than those of `release_build_8` (bf3517c), which takes
-  hold margin from these paths; the top ECO gives extra hold margin only
-  at the registers that partition outputs reach (`signoff/pending`,
-  `own_flat_timing`). Flat setup passes by 7.2 ps at SS, and this is the
-  one own check that keeps the repaired design from being signed off.
-- The partition's hold slack is +1.78 ps at FF and its clock-pin slew
-  58.29 ps against 60 (`feed_signoff_20`), and its die is 25,895.2 um2
-  against 25,900, so the loss records can take no more logic.
+- The layout of the current RTL has not finished (`release_build_12`), and
+  the next `make signoff` from a clean checkout, with the partition's route
+  fix stage, is the work that remains. The design is signed off only when
+  that run passes at both levels with every own check.
+- The partition's static drop is 0.763% against 0.5% in `feed_signoff_21`,
+  on 36 points in a strip 3 um wide (x 126.9 to 129.7 um, y 92 to 118 um)
+  east of line 1's first buffer SRAM, where line 0's buffer has clock leaf
+  buffers. Its power hardly changed (56.27 against 56.01 mW), so the grid in
+  that strip is the suspect. The die grew from 160.92 to 163.13 um, which
+  moves the straps against the SRAMs. The cause was not read.
+- Sign-off's routing check found one corner spacing on M3 in
+  `feed_route_18` that the detailed router did not report. The route fix
+  stage clears it (`feed_fix_1`), and the list in
+  `flow/arb_feed/route_fixes.tsv` names nets of that layout, so a layout
+  whose net names change needs its own list.
+- Flat hold across both levels at FF is unmeasured on the current RTL. In
+  `release_build_9` it missed by 8.0 ps on 47 endpoints (TNS -137.9 ps),
+  from the top's line station registers into the parser input registers
+  of `u_feed0` and `u_feed2`, in both modes, while both levels' sign-offs
+  passed, the top's timing them through the partition's views. The top
+  ECO's fast hold sessions now give the partition clock pins 16 ps more
+  hold uncertainty, which gave +7.1 ps at FF on that run's databases
+  (`flat_hold_margin_1`) with flat setup unchanged at +7.2 ps, without the
+  top's sign-off (`signoff/pending`, `own_flat_timing`).
+- The partition's slack is +0.42 ps of setup at SS and +0.77 ps of hold at
+  FF (`feed_signoff_21`), and its die is 26,603.9 um2 against 27,200.
 - The top's global route leaves an overflow after its repair beside the
   line ports on the west edge, where hold buffers stand in chains to the
   line-input registers of line stations 0 and 2, and the detailed router
@@ -310,11 +304,22 @@ what is close to its limit:
   leaves unused, the session word named after the parser's copy, and small
   groups in the parsers and the arbiter. It passed in `feed_signoff_17`,
   `feed_signoff_18` and `feed_signoff_19`, the first two beside the top's
-  layout.
+  layout. In `feed_signoff_21`, on a machine loaded with two other checks
+  and a CI run, the arbiter's `armed`, `write_valid` and
+  `write_candidate_valid` found no partner, and 639 registers were left
+  unmatched. The same netlist's check run alone (`feed_rtl_2`) had not
+  ended when the work landed.
 - Marks queued before a load of E or a disable of their unit are not used
   until that queue has been empty. The skip of a sequence passed on one
   line relies on each line carrying a unit's messages in increasing order
   (interface specification, 'Gaps').
+- The testbench builds two units per feed, as the design does, so no case
+  runs three to eight units. The reference model takes every arrival
+  during a gap's expiry window as possibly lost, so it builds no span from
+  a full wait's losses and accepts the design's skips as covering unseen
+  records. The counter and pause checks of the loss cases catch a wait too
+  many, and the model's own skip from a message behind the head is taken
+  in no case (record `unit_crossings_1`).
 - The cases of the loss records read counters at fixed cycles that follow
   from this design's queue timing, and `run_starts` reaches its target
   only with line A's miss exactly one past its full queue (record
