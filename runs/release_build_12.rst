@@ -51,8 +51,7 @@ the scan and four-state simulations of this layout were not run.
   the registers whose next states read them were left unmatched. This run
   shared the machine with two other checks and a CI run (load 14 to 16 on
   15 cores), and this check's behaviour matching is bounded in time. The
-  same netlist's check was started again alone (``feed_rtl_2``) and had
-  not ended when the work landed.
+  same netlist's check run again alone (``feed_rtl_2``) passed, 7 of 7 items in 505 s.
 
 ===============================  ======================  ======================
 Figure                           ``feed_signoff_20``     ``feed_signoff_21``

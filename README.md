@@ -147,7 +147,8 @@ empty build folder, are recorded in `runs/` (records `release_build_7`,
   against 0.5%, in a strip 3 um wide east of line 1's first buffer SRAM,
   where the grid needs the partition built again from its power grid.
   `rtl` left 639 registers unmatched behind three registers of the arbiter
-  that found no partner, on a machine loaded with other checks. The top
+  that found no partner, on a machine loaded with other checks, and passed
+  on the same netlist run alone (`feed_rtl_2`). The top
   was in its ECO when the work landed, so its sign-off, flat timing, the
   scan and four-state simulations and the hand-off read-back of this
   layout were not run.
@@ -307,8 +308,7 @@ what is close to its limit:
   layout. In `feed_signoff_21`, on a machine loaded with two other checks
   and a CI run, the arbiter's `armed`, `write_valid` and
   `write_candidate_valid` found no partner, and 639 registers were left
-  unmatched. The same netlist's check run alone (`feed_rtl_2`) had not
-  ended when the work landed.
+  unmatched. The same netlist's check run alone passed (`feed_rtl_2`).
 - Marks queued before a load of E or a disable of their unit are not used
   until that queue has been empty. The skip of a sequence passed on one
   line relies on each line carrying a unit's messages in increasing order
