@@ -8,8 +8,8 @@ the partition inputs of record ``flat_hold_margin_1``) with an empty build
 folder, from 22:30 UTC. Test cases and documents added after fb76443 do not
 enter the layout stages, whose inputs are hashed by content. The partition
 was routed as ``feed_route_18`` and signed off as ``feed_signoff_21``. The
-top's layout (``top_route_25``) was still in its ECO's second round when the
-work had to land, so the top's sign-off, flat timing across both levels and
+top's layout (``top_route_25``) had ended its ECO and was in its final
+stage when the work had to land, so the top's sign-off, flat timing across both levels and
 the scan and four-state simulations of this layout were not run.
 
 1. Partition
@@ -68,7 +68,23 @@ coverage, lines and branches     99.89%, 99.38%          99.79%, 98.60%
 mutants, all and control         26 of 30, 19 of 20      26 of 30, 18 of 20
 ===============================  ======================  ======================
 
-2. Not run
+2. Top
+===============================================================================
+
+The top's ECO ended its second round with these session figures, which
+are the flow's own and not sign-off's:
+
+.. code-block:: text
+
+   timing eco: setup wns -6.6 ps tns -6.6 ps (slow), hold wns 8.8 ps tns 0.0 ps (fast)
+   clock eco: clk insertion 645.4 ps, skew 123.5 ps across both levels, axil_clk insertion 480.6 ps
+
+The clock figures are above the own checks' limits of 600 ps of insertion
+and 100 ps of spread, against 586.8 ps and 90.1 ps in ``metrics23``, so
+the top's tree does not yet follow the larger partition. They were not
+read further.
+
+3. Not run
 ===============================================================================
 
 The top's layout, its sign-off, the flat timing of both levels (whose hold
