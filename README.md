@@ -148,11 +148,10 @@ empty build folder, are recorded in `runs/` (records `release_build_7`,
   where the grid needs the partition built again from its power grid.
   `rtl` left 639 registers unmatched behind three registers of the arbiter
   that found no partner, on a machine loaded with other checks, and passed
-  on the same netlist run alone (`feed_rtl_2`). The top
-  had ended its ECO (flow figures: setup -6.6 ps at SS, `clk` insertion
-  645.4 ps and spread 123.5 ps across both levels, above the own checks'
-  limits) and was in its final stage when the work landed, so its
-  sign-off, flat timing, the
+  on the same netlist run alone (`feed_rtl_2`). The top had ended its ECO
+  (flow figures: setup -6.6 ps at SS, `clk` insertion 645.4 ps and spread
+  123.5 ps across both levels, above the own checks' limits) and was in
+  its final stage when the work landed, so its sign-off, flat timing, the
   scan and four-state simulations and the hand-off read-back of this
   layout were not run.
 - `release_build_9` at ae0a262 (RTL before the loss spans, 218 min):
