@@ -537,7 +537,7 @@ readies and valids at power-up, a response dropped by a core reset alone,
 and the loss after a true gap under moderate load. The latest rebuild of
 the repaired design from an empty build folder is ``release_build_12`` at
 fb76443, whose partition failed sign-off on routing, static drop and the
-register check and whose top had not finished its layout. The last rebuild
+register check and whose top reached GDS without its sign-off. The last rebuild
 of both levels that finished is ``release_build_9`` at ae0a262, on the RTL
 before the loss spans, in which both levels pass their sign-off and every
 own check passes but flat hold across both levels at FF. The items below
@@ -569,8 +569,8 @@ In ``release_build_9`` the partition's timing views timed the line inputs'
 hold more kindly than flat timing did: the top's sign-off, whose worst hold
 was +3.38 ps at FF, passed these paths, which flat timing missed by up to
 8.0 ps. The top ECO now gives the partition clock pins 16 ps of extra hold
-uncertainty in its fast hold sessions for this, which is not yet measured
-on a full layout with sign-off. A chip that times the partition by its
+uncertainty in its fast hold sessions for this, and on the layout of the
+current RTL flat hold still missed by 7.7 ps at FF (``flat_trial_12``). A chip that times the partition by its
 views should leave those paths this margin or time them flat.
 
 The hand-off set itself has these limits:

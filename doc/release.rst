@@ -34,8 +34,8 @@ The repaired design is not signed off, and no release is made of it. Its
 latest rebuild from an empty build folder, ``make signoff`` at fb76443
 (``release_build_12``), failed the partition's sign-off on routing (one
 marker, which the route fix stage of f27eae7 clears), static drop (0.763%
-against 0.5%) and the register check, and its top had not finished its
-layout. The last rebuild of both levels that finished, at ae0a262
+against 0.5%) and the register check, and its top reached GDS without its
+sign-off, missing flat hold at FF by 7.7 ps (``flat_trial_12``). The last rebuild of both levels that finished, at ae0a262
 (``release_build_9``, on the RTL before the loss spans), gave SIGNOFF PASS
 at both levels and every own check but flat hold across both levels at FF.
 

@@ -84,10 +84,26 @@ and 100 ps of spread, against 586.8 ps and 90.1 ps in ``metrics23``, so
 the top's tree does not yet follow the larger partition. They were not
 read further.
 
+Flat timing of both levels in the functional mode was taken on the final
+databases by ``make metrics-flat-timing`` in this run's checkout
+(``flat_trial_12``):
+
+.. code-block:: text
+
+   MISS  flat hold func FF: WNS -7.7 ps, TNS -358.6 ps, 113 endpoints (limit 0)
+         feed_a_tdata[51]_reg/QN -> u_feed0/g_line[0].u_parser.in_data[51]_reg/D
+   MISS  flat setup func SS: WNS -26.5 ps, TNS -51.8 ps, 4 endpoints (limit 0)
+         host_tready -> host_stall_reg/D
+   PASS  flat hold func SS: WNS 17.0 ps
+   PASS  flat setup func FF: WNS 138.8 ps
+
+So the extra hold uncertainty at the partition clock pins did not mend
+flat hold into the parser inputs on this layout, and flat setup from
+``host_tready`` misses too.
+
 3. Not run
 ===============================================================================
 
-The top's layout, its sign-off, the flat timing of both levels (whose hold
-at FF missed by 8.0 ps in ``release_build_9``), the clock figures across
+The top's sign-off, the shift mode of flat timing, the clock figures across
 both levels, the scan flush, the four-state simulations on the routed
 netlists and the hand-off read-back were not reached.

@@ -29,7 +29,7 @@ The RTL was repaired after release 1.0 (see 'Status'). The repaired design
 is not signed off. Its latest rebuild, `release_build_12` (one `make
 signoff SIGNOFF_FLAGS=--record` from a clean checkout at fb76443), failed
 the partition's sign-off on routing, IR drop and the register check, and
-its top had not finished its layout. The partition's sign-off rows below
+its top reached GDS but not its sign-off, and misses flat timing. The partition's sign-off rows below
 come from that run. The top and both-level rows come from `release_build_9`
 (ae0a262), the last layout of both levels that finished, on the RTL before
 the loss spans. Function figures are measured at the current commit.
@@ -131,7 +131,8 @@ SIGNOFF PASS at both levels and every own check passes on the same
 databases. The last layout that passed sign-off at both levels and every
 own check is that of release 1.0, at 9c3c2f2 (below). The last layout of
 both levels that finished is that of `release_build_9`, at ae0a262. The
-layout of the current RTL has not finished. The rebuilds since release
+layout of the current RTL reached GDS at both levels, and its sign-off did
+not finish. The rebuilds since release
 1.0, each `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an
 empty build folder, are recorded in `runs/` (records `release_build_7`,
 `release_build_9` and `release_build_12`). The last two gave:
@@ -151,9 +152,12 @@ empty build folder, are recorded in `runs/` (records `release_build_7`,
   on the same netlist run alone (`feed_rtl_2`). The top had ended its ECO
   (flow figures: setup -6.6 ps at SS, `clk` insertion 645.4 ps and spread
   123.5 ps across both levels, above the own checks' limits) and was in
-  its final stage when the work landed, so its sign-off, flat timing, the
-  scan and four-state simulations and the hand-off read-back of this
-  layout were not run.
+  its final stage when the work landed. Flat timing on its final
+  databases (`flat_trial_12`) missed hold at FF by 7.7 ps on 113 endpoints
+  into `u_feed0`'s parser inputs, despite the ECO's extra hold margin
+  there, and setup at SS by 26.5 ps on 4 endpoints from `host_tready`. Its
+  sign-off, the scan and four-state simulations and the hand-off read-back
+  were not run.
 - `release_build_9` at ae0a262 (RTL before the loss spans, 218 min):
   SIGNOFF PASS for the partition (`feed_signoff_20`) and the top
   (`top_signoff_20`), and every own check (`metrics23`) but flat hold at
@@ -270,10 +274,12 @@ left undriven, which a two-state bench reads as the 0 that the RTL gives.
 The repaired design is not signed off (see 'Status'). What is open, and
 what is close to its limit:
 
-- The layout of the current RTL has not finished (`release_build_12`), and
-  the next `make signoff` from a clean checkout, with the partition's route
-  fix stage, is the work that remains. The design is signed off only when
-  that run passes at both levels with every own check.
+- The sign-off of the current RTL's layout has not finished
+  (`release_build_12`). The next `make signoff` from a clean checkout, with
+  the partition's route fix stage and mends for the drop, the top's clock
+  tree and flat timing below, is the work that remains. The design is
+  signed off only when that run passes at both levels with every own
+  check.
 - The partition's static drop is 0.763% against 0.5% in `feed_signoff_21`,
   on 36 points in a strip 3 um wide (x 126.9 to 129.7 um, y 92 to 118 um)
   east of line 1's first buffer SRAM, where line 0's buffer has clock leaf
@@ -285,15 +291,16 @@ what is close to its limit:
   stage clears it (`feed_fix_1`), and the list in
   `flow/arb_feed/route_fixes.tsv` names nets of that layout, so a layout
   whose net names change needs its own list.
-- Flat hold across both levels at FF is unmeasured on the current RTL. In
-  `release_build_9` it missed by 8.0 ps on 47 endpoints (TNS -137.9 ps),
-  from the top's line station registers into the parser input registers
+- Flat hold across both levels at FF misses by 7.7 ps on 113 endpoints on
+  the current RTL (`flat_trial_12`), and flat setup at SS by 26.5 ps from
+  `host_tready`. In `release_build_9` hold missed by 8.0 ps on 47
+  endpoints (TNS -137.9 ps), from the top's line station registers into the parser input registers
   of `u_feed0` and `u_feed2`, in both modes, while both levels' sign-offs
   passed, the top's timing them through the partition's views. The top
   ECO's fast hold sessions now give the partition clock pins 16 ps more
   hold uncertainty, which gave +7.1 ps at FF on that run's databases
-  (`flat_hold_margin_1`) with flat setup unchanged at +7.2 ps, without the
-  top's sign-off (`signoff/pending`, `own_flat_timing`).
+  (`flat_hold_margin_1`) with flat setup unchanged at +7.2 ps, but not on
+  the layout of the current RTL (`signoff/pending`, `own_flat_timing`).
 - The partition's slack is +0.42 ps of setup at SS and +0.77 ps of hold at
   FF (`feed_signoff_21`), and its die is 26,603.9 um2 against 27,200.
 - The top's global route leaves an overflow after its repair beside the
